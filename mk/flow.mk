@@ -249,17 +249,23 @@ CHECK_DB ?= $(PARTITION)/3_global_place.odb
 check-floorplan: $(CHECK_DB)
 	BLOCK=lock_partition CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-# The check must reject a database whose lock bank is turned R90.
+# The check must reject a database whose lock bank is turned R90, and one
+# whose lock bank stands half an M5 pitch off its track.
+FLOORPLAN_FAULTS = rotated_macro:orientation off_track_macro:pin_tracks
+
 check-floorplan-fails: $(PARTITION)/3_global_place.odb
-	BLOCK=lock_partition CASE_IN=$(PARTITION)/3_global_place.odb CASE_OUT=$(PARTITION)/rotated_macro.odb \
-	  $(OPENROAD_RUN) tests/cases/rotated_macro.tcl
-	@if BLOCK=lock_partition CHECK_DB=$(PARTITION)/rotated_macro.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl \
-	    > $(PARTITION)/rotated_macro.log 2>&1; then \
-	  echo "check-floorplan-fails: the rotated macro passed"; exit 1; \
-	elif ! grep -q "FAIL orientation" $(PARTITION)/rotated_macro.log; then \
-	  tail -20 $(PARTITION)/rotated_macro.log; echo "check-floorplan-fails: no orientation fault reported"; exit 1; \
-	else \
-	  grep "FAIL" $(PARTITION)/rotated_macro.log; echo "check-floorplan-fails: rejected as expected"; \
-	fi
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  case=$${fault%%:*}; check=$${fault##*:}; \
+	  BLOCK=lock_partition CASE_IN=$(PARTITION)/3_global_place.odb CASE_OUT=$(PARTITION)/$$case.odb \
+	    $(OPENROAD_RUN) tests/cases/$$case.tcl || exit 1; \
+	  if BLOCK=lock_partition CHECK_DB=$(PARTITION)/$$case.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	      > $(PARTITION)/$$case.log 2>&1; then \
+	    echo "check-floorplan-fails: $$case passed"; exit 1; \
+	  elif ! grep -q "FAIL $$check" $(PARTITION)/$$case.log; then \
+	    tail -20 $(PARTITION)/$$case.log; echo "check-floorplan-fails: $$case reported no $$check fault"; exit 1; \
+	  else \
+	    grep "FAIL" $(PARTITION)/$$case.log; echo "check-floorplan-fails: $$case rejected as expected"; \
+	  fi; \
+	done
 
 ci-flow: check-floorplan check-floorplan-fails

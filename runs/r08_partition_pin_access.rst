@@ -117,7 +117,18 @@ passed the point at which all four earlier runs stopped:
     Completing 30% with 6773 violations.
     Completing 40% with 6773 violations.
 
-with no DRT-0255 message. The run was cut off by the end of the session at
-that point, so it gives no routed database. The floorplan script is to
-place every memory whose pins face west with its pin edge on an M5 track,
-and the partition is to be built again from the floorplan.
+with no DRT-0255 message. The run was not cut off, as first noted, but
+went on after the session's stop and stopped itself at 50% of the first
+round, this time on the third bank, which faces east (MY):
+
+::
+
+    Completing 50% with 6773 violations.
+    [ERROR DRT-0255] Maze Route cannot find path of net g_bank\[2\].u_pipeline/read_data\[0\]
+      in worker of routeBox ( 35910 111720 ) ( 39900 115710 ).
+
+That bank's pin edge is at x = 37.132 um, 0.020 um past an M5 track, so no
+track crosses its 0.024 um pin stubs either. The first bank (8.36 um) and
+the pool (65.86 um) lie at the same kind of phase. The floorplan script now
+puts every memory's pin edge, west in R0 and east in MY, on an M5 track,
+and the partition is built again from the floorplan (run R10).

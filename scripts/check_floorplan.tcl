@@ -15,6 +15,7 @@ set goal_pin_edge    east
 set goal_chains      4
 set goal_top_layer   M5
 set goal_pin_layer   M4
+set goal_access_layer M5
 set track_pitch      0.048
 set upright_orients  {R0 MY}
 
@@ -142,6 +143,23 @@ foreach {west east} $sorted {
 }
 foreach inst $pools {
   result [expr {[$inst getOrient] eq "MY"}] orientation "[$inst getName] pins east"
+}
+
+# Each memory's pins lie on one edge of its master (west in R0, east in
+# MY); that edge must lie on a vertical track of the layer that reaches
+# them, or detailed routing finds no path into the pins.
+set access_grid [$db_block findTrackGrid [$tech findLayer $goal_access_layer]]
+if {$access_grid eq "NULL" || [$access_grid getNumGridPatternsX] < 1} {
+  result 0 pin_tracks "no vertical $goal_access_layer tracks"
+} else {
+  lassign [$access_grid getGridPatternX 0] track_origin track_count track_step
+  foreach inst [concat $banks $pools] {
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set phase [expr {($edge - $track_origin) % $track_step}]
+    result [expr {$phase == 0}] pin_tracks \
+      [format "%s pin edge at %.3f um, %.3f um past a %s track" [$inst getName] [um $edge] [um $phase] $goal_access_layer]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -27,6 +27,44 @@ proc master_size {master} {
   return [list [um [$db_master getWidth]] [um [$db_master getHeight]]]
 }
 
+# Smallest x, at or east of x, that puts a memory's pin edge on a track of
+# the given layer. The memories' pins lie on the master's west edge, which
+# is the outer edge in R0 and lies at x + width in MY. The router reaches a
+# pin whose edge sits on a track of the layer above; with the edge half a
+# pitch off, detailed routing of the partition stopped at the memory's pins
+# (DRT-0255).
+proc macro_x_on_track {master x orient layer} {
+  set db_master [[ord::get_db] findMaster $master]
+  if {$db_master eq "NULL"} { error "floorplan: no master $master" }
+  set edge_min {}
+  foreach mterm [$db_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {$edge_min eq "" || [$shape xMin] < $edge_min} { set edge_min [$shape xMin] }
+      }
+    }
+  }
+  if {$edge_min ne "0"} {
+    error "floorplan: $master has no signal pin on its west edge (nearest at $edge_min)"
+  }
+  switch $orient {
+    R0 { set offset 0 }
+    MY { set offset [$db_master getWidth] }
+    default { error "floorplan: macro_x_on_track takes R0 or MY, not $orient" }
+  }
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  if {$grid eq "NULL" || [$grid getNumGridPatternsX] < 1} {
+    error "floorplan: no vertical tracks on $layer"
+  }
+  lassign [$grid getGridPatternX 0] origin count step
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set edge [expr {round($x * $dbu) + $offset}]
+  set steps [expr {int(ceil(double($edge - $origin) / $step))}]
+  return [expr {double($origin + $steps * $step - $offset) / $dbu}]
+}
+
 # Ports of a bus or a scalar, bit 0 first
 proc ports_named {base} {
   set found {}

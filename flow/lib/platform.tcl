@@ -49,6 +49,9 @@ set site_name       asap7sc7p5t
 set site_width      0.054
 set row_height      0.270
 
+# Memory pins are M4 stubs on one edge, reached from M5 tracks.
+set memory_access_layer M5
+
 # ----------------------------------------------------------------------------
 # Liberty files
 # ----------------------------------------------------------------------------

@@ -82,8 +82,10 @@ flow_check_constraints $out_dir/2_floorplan_checks.rpt 0
 # ----------------------------------------------------------------------------
 
 # One row along the north edge, west to east: bank pairs facing across a
-# pin channel (MY then R0), their backs abutting, then the pool turned MY
-# so that its pins face east towards the ports.
+# pin channel (MY then R0), back to back, then the pool turned MY so that
+# its pins face east towards the ports. Each memory moves east by less than
+# an M5 pitch until its pin edge lies on an M5 track, which leaves a gap
+# of under 0.05 um between backs.
 set banks [instances_of fakeregfile_128x64]
 set pools [instances_of fakeram7_256x32]
 if {[llength $banks] != 4 || [llength $pools] != 1} {
@@ -95,14 +97,16 @@ lassign [master_size fakeram7_256x32] pool_width pool_height
 set x 0.0
 set channels {}
 foreach {west east} $banks {
+  set x [macro_x_on_track fakeregfile_128x64 $x MY $memory_access_layer]
   place_macro -macro_name $west -location [list $x [expr {$core_top - $bank_height}]] -orientation MY -exact
   set channel_west [expr {$x + $bank_width}]
-  set x [expr {ceil(($channel_west + $bank_channel) / $site_width - 1e-9) * $site_width}]
+  set x [macro_x_on_track fakeregfile_128x64 [expr {$channel_west + $bank_channel}] R0 $memory_access_layer]
   place_macro -macro_name $east -location [list $x [expr {$core_top - $bank_height}]] -orientation R0 -exact
   lappend channels [list $channel_west $x]
   set x [expr {$x + $bank_width}]
 }
 set pool [lindex $pools 0]
+set x [macro_x_on_track fakeram7_256x32 $x MY $memory_access_layer]
 place_macro -macro_name $pool -location [list $x [expr {$core_top - $pool_height}]] -orientation MY -exact
 set pool_east [expr {$x + $pool_width}]
 

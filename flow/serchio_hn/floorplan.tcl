@@ -81,10 +81,12 @@ foreach {name orient} $partition_orients {
 # ----------------------------------------------------------------------------
 
 # A facing pair at each end of the arm, MY west of the pin channel and R0
-# east of it.
+# east of it, each with its pin edge on an M5 track.
 set arm_centre [expr {$side / 2.0}]
-set west_x [snap [expr {$arm_centre - $route_channel / 2.0 - $route_width}] $site_width]
-set east_x [snap [expr {$arm_centre + $route_channel / 2.0}] $site_width]
+set west_x [macro_x_on_track fakeram_256x64 \
+  [snap [expr {$arm_centre - $route_channel / 2.0 - $route_width}] $site_width] MY $memory_access_layer]
+set east_x [macro_x_on_track fakeram_256x64 \
+  [expr {$west_x + $route_width + $route_channel}] R0 $memory_access_layer]
 set route_instances [instances_of fakeram_256x64]
 set route_channels {}
 foreach {pattern y} [list $route_north [expr {$core_top - $route_height}] $route_south $core_bottom] {
