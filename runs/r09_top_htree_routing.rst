@@ -49,11 +49,21 @@ clock tree  23,532  -68.1        -1,799.1     setup and hold repaired
 global route 23,532 -11.2        -121.2       0 overflow, no repair
 =========== ======= ============ ============ =========================
 
-At placement the top's clocks are ideal while the partition views carry
-the partition's clock latency in their arcs, so the paths into and out of
-the partitions read 566 ps short. That repair was wasted work. The worst
-path after global routing runs inside the top, from the AHB slave's base
-register to the node statistics counters.
+At placement the top's clocks are ideal. This record first put the 566 ps
+down to the partition views' clock latency, which is wrong: with an ideal
+clock OpenSTA takes the view's clock tree delay off the required time
+("macro clock tree delay" in the path report), so paths across the
+partition edge read true. A later look at the placed database of run R10's
+top trial showed the worst paths inside the top, from the AHB slave's node
+base register to the ingress head entry, through long placement wires
+(a BUFx2 at 248 ps and an XNOR2 at 303 ps):
+
+::
+
+    u_ahb_slave.node_base_q[19]  ->  u_ingress0.head_entry_q[66]/D   -551.8 (VIOLATED)
+
+The worst path after global routing also runs inside the top, from the AHB
+slave's base register to the node statistics counters.
 
 Detailed routing went from 8,030 markers in its first round to 812 in the
 fourth and then stayed between 168 and 277 for more than ten rounds. The

@@ -76,7 +76,6 @@ Open, each listed in `signoff/pending` where it is a miss:
 - Clock skew over all sinks: the partition's memory clock pins arrive 180 ps ahead of its registers (R05, R06).
 - Partition utilization: 54.5% against 52% (R06); the outline's hold allowance is too small.
 - Shift mode: a development run of flat timing found 232 unconstrained endpoints in each partition copy, the walk registers loaded from the pool's read data, whose clock is held off in test mode. They have no constraint or written reason yet.
-- The top's placement reads the partition's views with their clock latency while its own clocks are ideal, so its placement repair works on paths that read 566 ps short (R09).
 - The top level's mutants: 23 of 30 caught, against 26 needed; the seven survivors change nothing that the interface specification fixes or need more than a short run (`doc/verification.rst`, section 7). The partition's draw passes.
 - Size: the partition is 2.5 times its planned 23,000 cells at the smallest accepted window depth (runs R01 to R03), and the die is 310.5 um instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
