@@ -233,6 +233,12 @@ ahb word asked from row 128 ahb               no spare word in partition 1 bank 
 flood cut to 300 cycles     pool_pressure     no RETRY in partitions 0 to 3, in both passes
 =========================== ================= ================================================
 
+The three phases added for the mutants (section 7) were each seen to fail
+on their mutant, which is the fault they are written for. Two of their
+set-up checks were not seen to fail: the test-mode phase's check that its
+set-up responses left on both ports, and its check that every request of
+a batch was answered.
+
 1.7 Verdict
 -----------
 
@@ -267,16 +273,22 @@ workload           Uncontended READ_ACQUIRE, WRITE_ACQUIRE and FETCH_ADD on both
 reset              ``rst_n`` asserted for 13 cycles in random traffic with         L3, L5, S4
                    response stalls, an AHB read in progress, noise on the request
                    valids and response credits while low. An AHB route write in
-                   the first cycle after the release must wait for
-                   initialization (256 cycles) and read back, and a route read
-                   queued ahead of it must return the cleared entry. A count and
-                   a held writer set in every bank before the reset must be gone
-                   after it (FETCH_ADD and WRITE_ACQUIRE answered GRANT, 0).
-                   Registers and all
-                   38 counters read their reset values. RSP_CREDITS 1, the first
-                   request sent in the cycle after the first credit, held
-                   router buffers must fill to exactly 1 flit, then traffic
-                   resumes.
+                   the first cycle after the release must wait for initialization
+                   (256 cycles) and read back, and a route read queued ahead of it
+                   must return the cleared entry. A count and a held writer set in
+                   every bank before the reset must be gone after it (FETCH_ADD
+                   and WRITE_ACQUIRE answered GRANT, 0). Registers and all 38
+                   counters read their reset values. RSP_CREDITS 1, the first
+                   request sent in the cycle after the first credit, held router
+                   buffers must fill to exactly 1 flit, then traffic resumes.
+                   After the end checks ``test_mode`` is raised, in which the SRAM
+                   enables are held off (specification, section 6.3). In each of
+                   the 16 banks word B holds a count and word A, at count 0, is
+                   read last. A FETCH_ADD to B in test mode must return A's count
+                   0, and once ``test_mode`` is low again B and A must still hold
+                   their counts. These responses are checked outside the model,
+                   and the route of the test-mode responses is not checked,
+                   because the route SRAMs are held too.
 writer_in_readers  READ_ACQUIRE at 2 per cycle to one word, one WRITE_ACQUIRE      O1, S2, P1
                    among them, readers after it queue. The readers granted
                    ahead of it release, the writer must be granted within 40
@@ -291,22 +303,33 @@ release_rules      WRITE_RELEASE by a non-owner and without a writer, READ_RELEA
                    Undefined opcodes, addresses outside the window and unaligned
                    addresses, one at a time and several in flight, answer ERROR
                    and leave the counter unchanged.
-same_word_pairs    WRITE_ACQUIRE pair in one cycle (port 0 granted, port 1         O4
-                   waits), WRITE_RELEASE with WRITE_ACQUIRE in both orders, reader
-                   release and acquire pairs, last reader release with a new
-                   reader while a writer waits, combined FETCH_ADD and
-                   READ_ACQUIRE pairs with gaps of 0 to 5 cycles, arrivals while
-                   the word's entry issues (gaps 0 to 7), same bank pairs.
-grant_burst        FETCH_ADD or READ_ACQUIRE to words 0 and 204 in one cycle and   L1
-                   4 and 8 in the next, four requesters combined on one word of
-                   every bank of every partition, and 200 cycles of full load
-                   with both response links held while a wake walk runs. Both
-                   router buffers must be full and no request accepted in the
-                   last 50 cycles of the hold. Then, in each partition, 90
-                   cycles of FETCH_ADD and READ_ACQUIRE to one word with both
-                   response links held, the lanes carrying different operations
-                   in each cycle, so that merges fill every slot of every window
-                   entry. Readers carry a stray addend that must not be added.
+same_word_pairs    WRITE_ACQUIRE pair in one cycle (port 0 granted, port 1 waits), O4, G2
+                   WRITE_RELEASE with WRITE_ACQUIRE in both orders, reader release
+                   and acquire pairs, last reader release with a new reader while
+                   a writer waits, combined FETCH_ADD and READ_ACQUIRE pairs with
+                   gaps of 0 to 5 cycles, arrivals while the word's entry issues
+                   (gaps 0 to 7), same bank pairs. Then READ_ACQUIRE on port 0 and
+                   READ_RELEASE on port 1 to one word of each partition, with the
+                   release port starting 6 to 12 cycles ahead, which fills the
+                   window in other entry orders than the workload's start. Each of
+                   the 28 cases must reach 0.995 requests per cycle over 300
+                   cycles after 100 cycles of warm-up.
+grant_burst        FETCH_ADD or READ_ACQUIRE to words 0 and 204 in one cycle and 4 L1
+                   and 8 in the next, four requesters combined on one word of
+                   every bank of every partition, and 200 cycles of full load with
+                   both response links held while a wake walk runs. Both router
+                   buffers must be full and no request accepted in the last 50
+                   cycles of the hold. Then, in each partition, 90 cycles of
+                   FETCH_ADD and READ_ACQUIRE to one word with both response links
+                   held, the lanes carrying different operations in each cycle, so
+                   that merges fill every slot of every window entry. Readers
+                   carry a stray addend that must not be added. Last, port 0 fills
+                   the grant lanes while both links are held, an undefined opcode
+                   on port 1 waits on the ingress error lane, and link 0 alone is
+                   opened while port 0 keeps its load. A lane waits at most until
+                   each of the other eight lanes has been served once (top-level
+                   description, section 3.1), so at most 8 responses may leave
+                   ahead of the ERROR.
 pool_flood         A writer holds a word while readers arrive at 2 per cycle       L2, S3
                    until the pool answers RETRY. At least 224 readers must be
                    queued, and the release must grant each once with values 0,
@@ -443,7 +466,7 @@ from the checkout, with the log of each in ``build/bench/logs``. It prints
 the result and wall time of each run and their total, and fails when a run
 does not end with ``BENCH PASS``. ``BENCH_DIR`` moves the build and the logs
 to another folder, and ``BENCH_RTL_DIR`` builds against another copy of the
-RTL. The default build has WINDOW_DEPTH 8. The 12 runs take about 20 s
+RTL. The default build has WINDOW_DEPTH 8. The 12 runs take 19 to 23 s
 together without the build, most of it in simulating the RTL.
 ``make bench-depths`` builds with ``+define+SERCHIO_WINDOW_DEPTH=16`` and
 ``=24`` and makes the workload run at each depth. It fails unless both rate
@@ -485,7 +508,9 @@ The bench does not check the following.
 - Counter and statistics wrap at 2^32.
 - A route written while responses for that requester are in the node.
 - Wait states of a statistics read, apart from the read completing.
-- Scan and test mode, which are held at 0.
+- Scan shift, since ``scan_en`` is held at 0. ``test_mode`` is raised only
+  in the test-mode phase of the reset run, which checks that the SRAM
+  enables are held off.
 - Random cross-port traffic to one lock word. Lock words of the random
   traffic change port only when idle (section 1.4), so contention between
   the ports on a lock word is covered by the directed runs alone.
@@ -502,28 +527,44 @@ The bench does not check the following.
 =========
 
 Sign-off's mutants check was run on both levels with the 12 runs. At the top
-level it caught 23 of the 30 mutants drawn over all modules (26 needed) and
+level it caught 26 of the 30 mutants drawn over all modules (26 needed) and
 20 of the 20 in control logic (14 needed). pool_pressure catches the three
 that had no test before: a walk step that no longer waits for the queued pool
 write of its entry (6), a walk start on a busy walk slot (103) and a free-map
 entry cleared in every cycle (105). The partition level caught 28 of 30 and
-17 of 20, with one more control mutant proved equivalent, and passes. The
-top-level survivors are listed below with the reason each is still missed.
+17 of 20, with one more control mutant proved equivalent, and passes.
+
+Before the last phases of reset, same_word_pairs and grant_burst were added,
+the top level caught 23 of 30. The three mutants that these phases catch are
+listed below with the report of the failing run.
+
+====== ============================================ ================================================
+Mutant Change                                       Caught by
+====== ============================================ ================================================
+0      window oldest-entry select ignores the       same_word_pairs. With the release port 9 or 10
+       entry issuing this cycle (entries 2 and 3    cycles ahead, entry 2 follows entry 3 in the
+       of partition 2)                              window's issue order, and each time the bank
+                                                    loses a cycle. Partition 2 serves the
+                                                    acquire-release word at 0.890 per cycle. The
+                                                    workload's start never puts entry 2 behind
+                                                    entry 3.
+18     egress allocator mask bit of the ingress     grant_burst. The error lane always counts as
+       error lane stuck at 0                        below the round-robin pointer, so it is served
+                                                    only when no grant lane requests. The ERROR
+                                                    got no response in the 300 cycles of load
+                                                    after link 0 opened.
+20     lock bank read enable ignores test_mode      reset. The FETCH_ADD in test mode to word B of
+       (partition 2, bank 2)                        partition 2 bank 2 returned B's count 0x10A
+                                                    instead of the count 0 of word A, which its
+                                                    bank read last.
+====== ============================================ ================================================
+
+The four top-level survivors are listed below with the reason each is still
+missed.
 
 ====== ============================================ ================================================
 Mutant Change                                       Reason
 ====== ============================================ ================================================
-0      window oldest-entry select ignores the       Delays a bank's next issue by one cycle when
-       entry issuing this cycle (entries 2 and 3    entry 3 issues and entry 2 of the same bank is
-       of partition 2)                              the next oldest. Only the acquire-release mix
-                                                    holds a backlog of unmerged entries to a stated
-                                                    rate, and there the acquire and the release of
-                                                    a cycle take entries from the two ends of the
-                                                    free vector, so the steps alternate between a
-                                                    low and a high entry and entry 2 never follows
-                                                    entry 3. A scratch run of 16 start states (both
-                                                    port roles, 0 to 7 preloaded requests) kept the
-                                                    rate at 1.0 in every partition.
 3      statistics counter bit 30 stuck at 0         Needs 2^30 events on one counter, far beyond
                                                     any run (section 6, counter wrap).
 15     partition init done flag stuck at 1          No request reaches a partition during its 128
@@ -531,18 +572,19 @@ Mutant Change                                       Reason
                                                     credit before its own 256-cycle initialization
                                                     and ENABLE. The clear itself still runs, and
                                                     reset checks that every bank reads zero.
-18     egress allocator rotation mask stuck         Changes only which grant lane goes first. The
-                                                    specification leaves response order free
-                                                    (interface section 5.2).
-20     lock bank read enable ignores test_mode      test_mode is 0 in functional operation, so the
-                                                    gate input never changes (section 6, scan).
 24, 28 window acquire count bit 1 stuck at 1        Overstates by 2 the pool room that a step needs
-                                                    when its first three slots hold at most one
+       (partitions 3 and 1)                         when its first three slots hold at most one
                                                     reader. The count stays at 4 or below, so the
                                                     gate still opens once the queues drain, and the
                                                     bank pipeline takes its entries and its RETRY
-                                                    decisions from its own reader count. No
-                                                    response or stated rate depends on it.
+                                                    decisions from its own reader count. It holds
+                                                    a step back only while the bank's pool write
+                                                    queue or ready queue is short, that is while
+                                                    waiters are being queued, and the
+                                                    specification states no rate for that traffic.
+                                                    With either mutant on, the workload run gives
+                                                    the same bank spread, hot word and
+                                                    acquire-release rates as without it.
 ====== ============================================ ================================================
 
 8 Coverage
@@ -554,12 +596,12 @@ results are listed below.
 ============== =============== ==================
 Level          Lines           Branches
 ============== =============== ==================
-serchio_hn     1,171 of 1,171  494 of 495 (99.8%)
-lock_partition 822 of 822      324 of 325 (99.7%)
+serchio_hn     1,171 of 1,171  495 of 495 (100%)
+lock_partition 822 of 822      325 of 325 (100%)
 ============== =============== ==================
 
-The one branch missed is the test-mode bypass of the reset synchronizer,
-because the bench holds ``test_mode`` at 0. The exclusions below are
+Raising ``test_mode`` in the reset run also covers the test-mode bypass
+of the reset synchronizer. The exclusions below are
 unreachable from any input and are listed with their reasons at the end of
 each level's sign-off configuration.
 

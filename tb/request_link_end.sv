@@ -45,7 +45,7 @@ module request_link_end (
     end else begin
 
       // Flit taken at this edge
-      if (carrying) begin
+      if (carrying && !raw_capture) begin
         void'(record_request(link, flit));
         if (first_request_cycle[link] < 0)
           first_request_cycle[link] = cycle;

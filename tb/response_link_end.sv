@@ -39,7 +39,10 @@ module response_link_end (
           mismatch($sformatf("response link %0d: flit sent with the %0d-entry router buffer full", link,
                              response_depth));
         response_occupancy[link]++;
-        record_response(link, flit);
+        if (raw_capture)
+          raw_responses.push_back('{link, cycle, flit});
+        else
+          record_response(link, flit);
       end
 
       // Buffer drain, one flit and one credit per cycle

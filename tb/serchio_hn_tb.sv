@@ -77,7 +77,7 @@ module serchio_hn_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode_level),
     .scan_en       (1'b0),
     .scan_in       (20'b0),
     .scan_out      (scan_out)

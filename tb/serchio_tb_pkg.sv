@@ -37,6 +37,17 @@ package serchio_tb_pkg;
   bit response_stall [2] = '{0, 0};
   int response_stall_percent = 0;
 
+  // Raw capture keeps flits away from the model, for the test-mode phase
+  // that follows a test's own end checks
+  typedef struct {
+    int        port;
+    longint    cycle;
+    bit [79:0] flit;
+  } raw_response_t;
+
+  bit            raw_capture = 0;
+  raw_response_t raw_responses [$];
+
   // ==========================================================================
   // Random numbers
   // ==========================================================================
@@ -115,6 +126,7 @@ package serchio_tb_pkg;
   int     seed = 1;
   longint watchdog_cycles = 30000;
   bit     reset_level = 1'b0;
+  bit     test_mode_level = 1'b0;
 
   // The service process fires this once per cycle, after its own work
   event   serviced;

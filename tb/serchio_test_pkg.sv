@@ -449,6 +449,122 @@ package serchio_test_pkg;
       wait_cycles(400);
       response_stall_percent = 0;
       finish_test();
+      test_mode_reads();
+    endtask
+
+    // ==========================================================================
+    // Test mode, after the reset test's own end checks
+    // ==========================================================================
+
+    // Sends one batch of flits, alternating ports, and returns the response
+    // to each (0 and port -1 where none came) with raw capture on
+    task raw_batch(input bit [95:0] flits [$], output bit [79:0] answers [$], output int ports [$]);
+      longint limit = cycle + 600;
+      raw_responses.delete();
+      foreach (flits[n])
+        send(n % 2, flits[n]);
+      while (raw_responses.size() < flits.size() && cycle < limit)
+        tick();
+      wait_cycles(20);
+      answers.delete();
+      ports.delete();
+      foreach (flits[n]) begin
+        int found = -1;
+        foreach (raw_responses[m])
+          if (raw_responses[m].flit[51:32] == flits[n][19:0])
+            found = m;
+        answers.push_back(found < 0 ? '0 : raw_responses[found].flit);
+        ports.push_back(found < 0 ? -1 : raw_responses[found].port);
+      end
+      if (raw_responses.size() != flits.size())
+        mismatch($sformatf("test mode: %0d responses to a batch of %0d requests", raw_responses.size(),
+                           flits.size()));
+    endtask
+
+    task raw_expect(bit [95:0] flit, bit [79:0] answer, int port, bit [31:0] value, bit check_route, string what);
+      int word = int'(flit[65:55]);
+      if (port < 0)
+        mismatch($sformatf("%s: no response for word %0d (requester %0d tag %0d)", what, word, flit[19:11],
+                           flit[10:0]));
+      else if (answer[55:52] != GRANT || answer[31:0] != value)
+        mismatch($sformatf("%s: word %0d (partition %0d bank %0d) answered %s value 0x%h, expected GRANT 0x%h",
+                           what, word, partition_of(word), bank_of(word), status_name(answer[55:52]),
+                           answer[31:0], value));
+      else if (check_route && answer[79:56] != route_of(int'(flit[19:11])))
+        mismatch($sformatf("%s: route 0x%h on port %0d, expected 0x%h", what, answer[79:56], port,
+                           route_of(int'(flit[19:11]))));
+    endtask
+
+    // With test_mode high the lock bank SRAMs are neither read nor written,
+    // so a step sees the row that its bank read last and changes no word.
+    // Two fresh words per bank: B takes a count, then A (count 0) is read
+    // last. A FETCH_ADD to B in test mode must see A's count and leave B
+    // as it was. The route SRAMs are held too, so those responses carry
+    // the route of the last lookup and their route is not checked.
+    task test_mode_reads();
+      int          words_a [$];
+      int          words_b [$];
+      bit [95:0]   flits [$];
+      bit [79:0]   answers [$];
+      int          ports [$];
+      bit          both_ports;
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int b = 0; b < 4; b++) begin
+          words_a.push_back(spare_word(p, b, 40));
+          words_b.push_back(spare_word(p, b, row_of(words_a[$]) + 1));
+        end
+      raw_capture = 1;
+
+      // Counts set in functional mode
+      flits.delete();
+      foreach (words_b[n])
+        flits.push_back(request_flit(FETCH_ADD, words_b[n], 32'h100 + 32'(n), 200 + n));
+      raw_batch(flits, answers, ports);
+      foreach (flits[n])
+        raw_expect(flits[n], answers[n], ports[n], 0, 1, "test mode set-up");
+
+      // Word A read last in every bank. The batch repeats until responses
+      // have left on both ports, so that both route copies last looked up a
+      // valid entry.
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        flits.delete();
+        foreach (words_a[n])
+          flits.push_back(request_flit(FETCH_ADD, words_a[n], 0, 200 + n));
+        raw_batch(flits, answers, ports);
+        both_ports = 0;
+        foreach (flits[n]) begin
+          raw_expect(flits[n], answers[n], ports[n], 0, 1, "test mode set-up");
+          both_ports |= ports[n] != ports[0];
+        end
+        if (both_ports)
+          attempt = 4;
+      end
+      if (!both_ports)
+        mismatch("test mode: set-up responses never left on both ports");
+
+      // Steps in test mode
+      test_mode_level = 1'b1;
+      wait_cycles(4);
+      flits.delete();
+      foreach (words_b[n])
+        flits.push_back(request_flit(FETCH_ADD, words_b[n], 1, 200 + n));
+      raw_batch(flits, answers, ports);
+      foreach (flits[n])
+        raw_expect(flits[n], answers[n], ports[n], 0, 0, "FETCH_ADD in test mode (lock bank must not be read)");
+      test_mode_level = 1'b0;
+      wait_cycles(4);
+
+      // Words unchanged by the test-mode steps
+      flits.delete();
+      foreach (words_b[n])
+        flits.push_back(request_flit(FETCH_ADD, words_b[n], 0, 200 + n));
+      foreach (words_a[n])
+        flits.push_back(request_flit(FETCH_ADD, words_a[n], 0, 220 + n));
+      raw_batch(flits, answers, ports);
+      foreach (flits[n])
+        raw_expect(flits[n], answers[n], ports[n], n < 16 ? 32'h100 + 32'(n) : 0, 1,
+                   "word after test mode (lock bank must not be written)");
+      raw_capture = 0;
     endtask
 
     // ==========================================================================
@@ -793,6 +909,26 @@ package serchio_test_pkg;
         end
         settle(200);
       end
+
+      // Reader acquires on port 0 and reader releases on port 1 to one word,
+      // with the release port starting 6 to 12 cycles ahead. Each start fills
+      // the window in its own entry order, unlike the workload's start, and
+      // the word must still be served at one step per cycle.
+      for (int lead = 6; lead <= 12; lead++)
+        for (int p = 0; p < PARTITIONS; p++) begin
+          real rate;
+          settle(500);
+          hot_word = bank_words[p][3][108 + lead];
+          send_idle(0, lead);
+          generator = GENERATOR_ACQUIRE_RELEASE;
+          wait_cycles(100);
+          measure(300, rate);
+          generator = GENERATOR_NONE;
+          $display("acquire and release rate, release port %0d cycles ahead, partition %0d: %0.3f", lead, p, rate);
+          if (rate < 0.995)
+            mismatch($sformatf("acquire and release in partition %0d, release port %0d cycles ahead: %0.3f, %s", p,
+                               lead, rate, "the specification gives one step per cycle"));
+        end
       finish_test();
     endtask
 
@@ -801,9 +937,12 @@ package serchio_test_pkg;
     // ==========================================================================
 
     task test_grant_burst();
-      int     held;
-      longint stall_start;
-      longint stall_accepted = 0;
+      int        held;
+      int        ahead;
+      longint    stall_start;
+      longint    stall_accepted = 0;
+      longint    sent_before;
+      bit [19:0] error_key;
       configure(15);
 
       // Words 0 and 204 (partition 0, bank 0) in cycle 0, words 4 and 8 in cycle 1
@@ -883,6 +1022,41 @@ package serchio_test_pkg;
         response_stall[1] = 0;
         settle(1000);
       end
+
+      // Ingress error lane behind a full egress. Port 0 fills every grant
+      // lane while both links are held, an undefined opcode then waits on the
+      // error lane, and only link 0 is opened while port 0 keeps its load. A
+      // lane waits at most until each of the other eight has been served
+      // once, so at most 8 responses may leave ahead of the ERROR.
+      response_stall[0] = 1;
+      response_stall[1] = 1;
+      for (int n = 0; n < 150; n++) begin
+        if (send_queue[0].size() < 2)
+          send(0, request_flit(FETCH_ADD, bank_words[random_below(4)][random_below(4)][92 + random_below(4)],
+                               random_below(100), next_requester()));
+        tick();
+      end
+      error_key = post(1, 4'hE, bank_words[2][2][93], 0, 470);
+      wait_cycles(30);
+      sent_before = sent[0] + sent[1];
+      ahead = -1;
+      response_stall[0] = 0;
+      for (int n = 0; n < 300; n++) begin
+        if (send_queue[0].size() < 2)
+          send(0, request_flit(FETCH_ADD, bank_words[random_below(4)][random_below(4)][92 + random_below(4)],
+                               random_below(100), next_requester()));
+        tick();
+        if (ahead < 0 && answered(error_key))
+          ahead = int'(sent[0] + sent[1] - sent_before) - 1;
+      end
+      $display("error lane behind a full egress: %0d responses ahead of the ERROR", ahead);
+      if (ahead < 0)
+        mismatch("error lane: no response to the undefined opcode 300 cycles after link 0 opened");
+      else if (ahead > 8)
+        mismatch($sformatf("error lane: %0d responses left ahead of the ERROR, at most 8 may (one per other lane)",
+                           ahead));
+      response_stall[1] = 0;
+      settle(3000);
       finish_test();
     endtask
 

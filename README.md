@@ -62,7 +62,7 @@ Closed:
 - Interface specification, specification, integration notes and review table (`doc/`).
 - Murphi models of the lock protocol and the partition pipeline; `make model` passes and finds each of the plan's three known faults in its plan variant.
 - Full RTL of both levels at `WINDOW_DEPTH` 8, the accepted depth nearest the planned size, frozen at 7abdb24 (specification, section 13).
-- Self-checking testbench with twelve runs (about 20 s together); every run passes on the RTL, and sign-off's bench and coverage checks pass at both levels (top 100% of lines and 99.8% of branches, partition 100% and 99.7%).
+- Self-checking testbench with twelve runs (19 to 23 s together); every run passes on the RTL, and sign-off's bench, mutants and coverage checks pass at both levels (top 26 of 30 mutants, 100% of lines and branches at both levels).
 - Constraints of both modes; sign-off's early run passes lock, sdc, constrained and exceptions at both levels.
 - Scan swapped and stitched by location (4 chains per partition, 4 at the top, 20 chain ports); the gate-level shift simulation passes on every chain of the placed netlists, and no control output is unknown after reset.
 - The top's scripted H-tree on M6 and M7, with the four taps within 0.4 ps of each other at placement.
@@ -76,7 +76,6 @@ Open, each listed in `signoff/pending` where it is a miss:
 - Clock skew over all sinks: the partition's memory clock pins arrive 180 ps ahead of its registers (R05, R06).
 - Partition utilization: 54.5% against 52% (R06); the outline's hold allowance is too small.
 - Shift mode: a development run of flat timing found 232 unconstrained endpoints in each partition copy, the walk registers loaded from the pool's read data, whose clock is held off in test mode. They have no constraint or written reason yet.
-- The top level's mutants: 23 of 30 caught, against 26 needed; the seven survivors change nothing that the interface specification fixes or need more than a short run (`doc/verification.rst`, section 7). The partition's draw passes.
 - Size: the partition is 2.5 times its planned 23,000 cells at the smallest accepted window depth (runs R01 to R03), and the die is 310.5 um instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 - `make signoff` has not been run from a clean checkout.
