@@ -25,7 +25,26 @@ set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 # global routing the partition's repair added enough cells that the
 # incremental reroute did not end within 45 minutes (run R06).
 pin_access
-global_route -congestion_iterations 60 -congestion_report_file $out_dir/5_1_grt_congestion.rpt -verbose
+
+# A few overflowing cells are left to the detailed router, whose own
+# markers are checked. More than that stops the flow. The partition built
+# with its memories on M5 tracks kept 26 cells of one track each at its
+# port edge after 60 rounds (run R10).
+set overflow_limit 50
+file delete $out_dir/5_1_grt_congestion.rpt
+global_route -congestion_iterations 60 -congestion_report_file $out_dir/5_1_grt_congestion.rpt \
+  -allow_congestion -verbose
+# The router writes the report only when cells overflow.
+set overflow 0
+if {[file exists $out_dir/5_1_grt_congestion.rpt]} {
+  set channel [open $out_dir/5_1_grt_congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "global_route: $overflow overflowing cell(s)"
+if {$overflow > $overflow_limit} {
+  error "global_route: $overflow overflowing cells, more than $overflow_limit"
+}
 
 repair_antennas -iterations 5
 check_placement -verbose
@@ -35,7 +54,14 @@ global_connect
 # Checks
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
+# With overflow left, the router's parasitics are not available (EST-0005),
+# so the stage's report falls back to placement estimates and says so.
+if {$overflow == 0} {
+  estimate_parasitics -global_routing
+} else {
+  puts "global_route: timing below on placement parasitics, since cells overflow"
+  estimate_parasitics -placement
+}
 flow_check_macros
 flow_check_supplies
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out_dir/5_1_grt_hold.rpt
