@@ -125,7 +125,10 @@ foreach inst [concat $banks $pools] {
   set name [$inst getName]
   set box [$inst getBBox]
   result [expr {[$inst getOrient] in $upright_orients}] orientation "$name [$inst getOrient]"
-  result [expr {[$box yMax] == [$core yMax]}] macros "$name against the north edge"
+  # Pins on M4 tracks can leave the top up to one pitch below the edge.
+  set drop [expr {[$core yMax] - [$box yMax]}]
+  result [expr {$drop >= 0 && $drop < round($track_pitch * $dbu)}] macros \
+    [format "%s against the north edge, %.3f um below it" $name [um $drop]]
   result [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] macros "$name [$inst getPlacementStatus]"
 }
 
@@ -159,6 +162,26 @@ if {$access_grid eq "NULL" || [$access_grid getNumGridPatternsX] < 1} {
     set phase [expr {($edge - $track_origin) % $track_step}]
     result [expr {$phase == 0}] pin_tracks \
       [format "%s pin edge at %.3f um, %.3f um past a %s track" [$inst getName] [um $edge] [um $phase] $goal_access_layer]
+  }
+}
+
+# The pin stubs themselves must lie on tracks of their own layer.
+set pin_grid [$db_block findTrackGrid [$tech findLayer $goal_pin_layer]]
+if {$pin_grid eq "NULL" || [$pin_grid getNumGridPatternsY] < 1} {
+  result 0 pin_tracks "no horizontal $goal_pin_layer tracks"
+} else {
+  lassign [$pin_grid getGridPatternY 0] track_origin track_count track_step
+  foreach inst [concat $banks $pools] {
+    set off 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set box [$iterm getBBox]
+      incr pins
+      if {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step} { incr off }
+    }
+    result [expr {$pins > 0 && $off == 0}] pin_tracks \
+      "[$inst getName]: $off of $pins pins off the $goal_pin_layer tracks"
   }
 }
 

@@ -65,6 +65,47 @@ proc macro_x_on_track {master x orient layer} {
   return [expr {double($origin + $steps * $step - $offset) / $dbu}]
 }
 
+# Nearest y, below or above the given one, that puts a memory's pin stubs
+# on the tracks of their own layer. The stubs are 0.024 um tall, so with
+# their centres off track the router reaches them only by jogs, and the
+# partition's detailed routing kept thousands of markers (run R10).
+proc macro_y_on_track {master y direction} {
+  set db_master [[ord::get_db] findMaster $master]
+  if {$db_master eq "NULL"} { error "floorplan: no master $master" }
+  set layers {}
+  set centres {}
+  foreach mterm [$db_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend layers [[$shape getTechLayer] getName]
+        lappend centres [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  if {[llength $layers] != 1} { error "floorplan: $master has signal pins on [join $layers {, }]" }
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layers]]
+  if {$grid eq "NULL" || [$grid getNumGridPatternsY] < 1} {
+    error "floorplan: no horizontal tracks on $layers"
+  }
+  lassign [$grid getGridPatternY 0] origin count step
+  set phases {}
+  foreach centre $centres { lappend phases [expr {($centre - $origin) % $step}] }
+  if {[llength [lsort -unique $phases]] != 1} {
+    error "floorplan: the pins of $master lie at [llength [lsort -unique $phases]] track phases"
+  }
+  set centre [lindex $centres 0]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set steps [expr {double(round($y * $dbu) + $centre - $origin) / $step}]
+  switch $direction {
+    down { set steps [expr {int(floor($steps + 1e-9))}] }
+    up   { set steps [expr {int(ceil($steps - 1e-9))}] }
+    default { error "floorplan: macro_y_on_track goes down or up, not $direction" }
+  }
+  return [expr {double($origin + $steps * $step - $centre) / $dbu}]
+}
+
 # Ports of a bus or a scalar, bit 0 first
 proc ports_named {base} {
   set found {}

@@ -85,7 +85,8 @@ flow_check_constraints $out_dir/2_floorplan_checks.rpt 0
 # pin channel (MY then R0), back to back, then the pool turned MY so that
 # its pins face east towards the ports. Each memory moves east by less than
 # an M5 pitch until its pin edge lies on an M5 track, which leaves a gap
-# of under 0.05 um between backs.
+# of under 0.05 um between backs, and south by less than an M4 pitch until
+# its pins lie on M4 tracks.
 set banks [instances_of fakeregfile_128x64]
 set pools [instances_of fakeram7_256x32]
 if {[llength $banks] != 4 || [llength $pools] != 1} {
@@ -94,20 +95,22 @@ if {[llength $banks] != 4 || [llength $pools] != 1} {
 lassign [master_size fakeregfile_128x64] bank_width bank_height
 lassign [master_size fakeram7_256x32] pool_width pool_height
 
+set bank_y [macro_y_on_track fakeregfile_128x64 [expr {$core_top - $bank_height}] down]
+set pool_y [macro_y_on_track fakeram7_256x32 [expr {$core_top - $pool_height}] down]
 set x 0.0
 set channels {}
 foreach {west east} $banks {
   set x [macro_x_on_track fakeregfile_128x64 $x MY $memory_access_layer]
-  place_macro -macro_name $west -location [list $x [expr {$core_top - $bank_height}]] -orientation MY -exact
+  place_macro -macro_name $west -location [list $x $bank_y] -orientation MY -exact
   set channel_west [expr {$x + $bank_width}]
   set x [macro_x_on_track fakeregfile_128x64 [expr {$channel_west + $bank_channel}] R0 $memory_access_layer]
-  place_macro -macro_name $east -location [list $x [expr {$core_top - $bank_height}]] -orientation R0 -exact
+  place_macro -macro_name $east -location [list $x $bank_y] -orientation R0 -exact
   lappend channels [list $channel_west $x]
   set x [expr {$x + $bank_width}]
 }
 set pool [lindex $pools 0]
 set x [macro_x_on_track fakeram7_256x32 $x MY $memory_access_layer]
-place_macro -macro_name $pool -location [list $x [expr {$core_top - $pool_height}]] -orientation MY -exact
+place_macro -macro_name $pool -location [list $x $pool_y] -orientation MY -exact
 set pool_east [expr {$x + $pool_width}]
 
 foreach name [concat $banks $pools] {

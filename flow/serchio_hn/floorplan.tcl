@@ -81,7 +81,8 @@ foreach {name orient} $partition_orients {
 # ----------------------------------------------------------------------------
 
 # A facing pair at each end of the arm, MY west of the pin channel and R0
-# east of it, each with its pin edge on an M5 track.
+# east of it, each with its pin edge on an M5 track and its pins on M4
+# tracks.
 set arm_centre [expr {$side / 2.0}]
 set west_x [macro_x_on_track fakeram_256x64 \
   [snap [expr {$arm_centre - $route_channel / 2.0 - $route_width}] $site_width] MY $memory_access_layer]
@@ -89,7 +90,9 @@ set east_x [macro_x_on_track fakeram_256x64 \
   [expr {$west_x + $route_width + $route_channel}] R0 $memory_access_layer]
 set route_instances [instances_of fakeram_256x64]
 set route_channels {}
-foreach {pattern y} [list $route_north [expr {$core_top - $route_height}] $route_south $core_bottom] {
+set route_north_y [macro_y_on_track fakeram_256x64 [expr {$core_top - $route_height}] down]
+set route_south_y [macro_y_on_track fakeram_256x64 $core_bottom up]
+foreach {pattern y} [list $route_north $route_north_y $route_south $route_south_y] {
   set pair [lsearch -all -inline $route_instances $pattern]
   if {[llength $pair] != 2} {
     error "floorplan: [llength $pair] route-table memories match $pattern, a pair is needed"
