@@ -259,13 +259,21 @@ The five memories stand in one row against the north edge of the core,
 upright, because their pins are on M4 on one side edge. From west to east
 the row holds two pairs of lock banks, each pair facing across a pin
 channel (MY west of it, R0 east of it) with the backs of the pairs
-abutting, and then the waiter pool in MY with its pins facing east towards
+together, and then the waiter pool in MY with its pins facing east towards
 the ports. The memories are found by master name and placed in name order.
+
+Each memory's pins are M4 stubs of 0.024 by 0.024 um at its edge. Every
+memory at both levels is placed with its pin edge on an M5 track and its
+stubs on M4 tracks, which moves it east by less than an M5 pitch and
+south by less than an M4 pitch (0.018 um in the partition). Off those
+tracks the detailed router either found no path into the pins or reached
+them only by jogs, and the partition did not route (runs R08 and R10).
 
 =========================== ==================================================
 Item                        Value
 =========================== ==================================================
-pin channel                 12 um or more (rounded up to a site)
+pin channel                 12 um or more (to the next M5 track)
+backs of a pair             0.032 um apart (M5 track phase)
 halo (rows cut)             1 um on every side
 soft blockage               each pin channel and 4 um below its mouth, and a
                             3 um strip on the pool's pin side
@@ -343,8 +351,10 @@ With the current partition outline the side is 310.50 um and the arm
 Each route-table copy is a facing pair of ``fakeram_256x64`` across a
 12 um pin channel, the copy for response port 0 at the north end of the
 arm and the copy for port 1 at the south end. A pair takes 47.4 um of the
-arm, halos included. Soft blockages cover the horizontal channel, which
-carries only the clock trunk, and each route-table channel and its mouth.
+arm, halos included. Like the partition's memories, each stands with its
+pin edge on an M5 track and its pin stubs on M4 tracks (section 5.2).
+Soft blockages cover the horizontal channel, which carries only the clock
+trunk, and each route-table channel and its mouth.
 
 6.3 Pins
 --------
@@ -369,12 +379,18 @@ south as req0, req1, rst_n, clk, rsp0, rsp1.
 Layer       Shapes                             Role
 =========== ================================== ======================================
 M1, M2      rails on every row                 cell supply in the arm and channel
-M5          0.12 um pairs, 4.32 um pitch       over the arm's cells
+M5          0.12 um pairs, 4.32 um pitch,      over the arm's cells
+            3.948 um offset
 M6          0.288 um, 5.4 um pitch             across the die, onto the partitions' M5
 M7          0.544 um, 10.8 um pitch            across the die
 M8, M9      1.6 um, 20 um pitch                mesh fed by the bumps; M9 carries the
                                                supply pins
 =========== ================================== ======================================
+
+The M5 pairs run the full height of the arm beside the route tables' pin
+edges. Their offset puts them in the middle of the widest gap between those
+edges, modulo the pitch, 1.52 um clear of each. With a pair 0.07 um from
+an edge the router left M5 spacing faults on the pins (run R10).
 
 The vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those
 between M8 and M9 0.114 um, because the default arrays break the deck's

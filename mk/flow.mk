@@ -20,8 +20,8 @@ TOP_RTL       := $(PARTITION_RTL) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 SYNTH_LIB     := flow/lib/synth.tcl flow/lib/platform.tcl flow/lib/abc_speed.script
 LAYOUT_LIB    := flow/lib/openroad.tcl flow/lib/platform.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl
 
-.PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition \
-        abstract-partition cts-top route-top final-top views \
+.PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition eco-partition final-partition \
+        abstract-partition cts-top route-top eco-top final-top views \
         synth-top floorplan-top place-top check-floorplan check-floorplan-fails ci-flow FORCE
 
 synth-partition:     $(PARTITION)/1_synth.v
@@ -29,6 +29,7 @@ floorplan-partition: $(PARTITION)/2_floorplan.odb
 place-partition:     $(PARTITION)/3_place.odb
 cts-partition:       $(PARTITION)/4_cts.odb
 route-partition:     $(PARTITION)/5_2_route.odb
+eco-partition:       $(PARTITION)/5_3_eco.odb
 final-partition:     $(PARTITION)/6_final.gds
 abstract-partition:  $(PARTITION)/lock_partition.lef
 synth-top:           $(TOP)/1_synth.v
@@ -36,6 +37,7 @@ floorplan-top:       $(TOP)/2_floorplan.odb
 place-top:           $(TOP)/3_place.odb
 cts-top:             $(TOP)/4_cts.odb
 route-top:           $(TOP)/5_2_route.odb
+eco-top:             $(TOP)/5_3_eco.odb
 final-top:           $(TOP)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -176,6 +178,11 @@ MACRO_LEFS      := $(foreach master,fakeregfile_128x64 fakeram7_256x32 fakeram_2
                      $(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
 # $(1) build folder, $(2) block, $(3) hardened blocks' LEFs, $(4) their GDS
+# The final stage reads the detailed route. The ECO stage stays available
+# (make eco-partition, eco-top) but is out of the chain: on a top trial its
+# detailed route took every net again over the old wires (run R10).
+FINAL_SOURCE ?= 5_2_route
+
 define route_stages
 $(1)/5_1_grt.stamp: $(1)/4_cts.odb $(LAYOUT_LIB) constraints/$(2).flow.sdc flow/$(2)/setup.tcl \
     flow/lib/global_route.tcl FORCE
@@ -197,12 +204,12 @@ $(1)/5_3_eco.stamp: $(1)/5_2_route.odb $(LAYOUT_LIB) constraints/$(2).flow.sdc f
 $(1)/5_3_eco.odb: $(1)/5_3_eco.stamp
 	$$(call run_step,$(2),BLOCK=$(2) $$(OPENROAD_RUN) flow/lib/eco.tcl)
 
-$(1)/6_final.stamp: $(1)/5_3_eco.odb $(LAYOUT_LIB) constraints/$(2).flow.sdc flow/$(2)/setup.tcl \
+$(1)/6_final.stamp: $(1)/$(FINAL_SOURCE).odb $(LAYOUT_LIB) constraints/$(2).flow.sdc flow/$(2)/setup.tcl \
     flow/lib/final.tcl FORCE
 	$$(stamp)
 
 $(1)/6_final.odb: $(1)/6_final.stamp
-	$$(call run_step,$(2),BLOCK=$(2) $$(OPENROAD_RUN) flow/lib/final.tcl)
+	$$(call run_step,$(2),BLOCK=$(2) FINAL_SOURCE=$(FINAL_SOURCE) $$(OPENROAD_RUN) flow/lib/final.tcl)
 
 $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb
 	@test -f $$@

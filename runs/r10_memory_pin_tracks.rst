@@ -92,3 +92,24 @@ Round       M5 tracks          and grid           and M4 tracks
 The placed database of the first trial also showed that the top's placement
 slack of -566 ps (R09) lies inside the top, not at the partition edge (see
 R09).
+
+ECO trial on the top
+====================
+
+The ECO stage (``flow/lib/eco.tcl``) ran for the first time on the third
+trial's routed database. On extracted parasitics setup held (+47.8 ps) and
+hold missed by 30.1 ps at 128 endpoints; ``repair_timing`` inserted 153
+hold buffers and the stage destroyed the wires of 444 nets. Its detailed
+route then took every net again (track assignment of about 112,000
+vertical wires, 245,903 guides) over the wires that were still in the
+database, and its first round reached 100,319 markers at 80%:
+
+::
+
+    eco: 444 nets rerouted
+    Completing 70% with 100319 violations.
+
+The trial was stopped there. The final stage now reads the detailed route
+(``FINAL_SOURCE = 5_2_route``), and the ECO stage stays out of the chain
+(``make eco-partition``, ``make eco-top``) until it keeps the unchanged
+nets' wires.

@@ -7,8 +7,8 @@ source flow/lib/openroad.tcl
 
 flow_read_lefs
 flow_read_liberty
-# The ECO's database unless another stage is named
-set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_3_eco"}]
+# The detailed route unless another stage is named
+set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_2_route"}]
 read_db $out_dir/$source.odb
 flow_set_rc
 
