@@ -214,18 +214,19 @@ $(1)/6_final.odb: $(1)/6_final.stamp
 $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb
 	@test -f $$@
 
-# The stream reader finds the LEFs relative to the DEF's folder.
+# The stream reader finds the LEFs relative to the DEF's folder, and takes
+# the format from the file name, so the partial file ends in .gds.
 $(1)/6_final.gds: $(1)/6_final.def $(4)
 	@echo "flow: 6_final.gds of $(2)"
 	@$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(1)/klayout.lyt \
 	  --lef-files $$(CELL_LEFS) $$(MACRO_LEFS) $(3) --reference-dir $(1)
 	@GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)' $$(KLAYOUT) -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def \
-	  -rd in_files="$$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$$@.partial \
+	  -rd in_files="$$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$(1)/6_final_partial.gds \
 	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $$(FLOW_HOME)/util/def2stream.py \
 	  > $(1)/6_final_gds.log 2>&1 || { tail -30 $(1)/6_final_gds.log; exit 1; }
 	@if grep -q "^\[ERROR\]" $(1)/6_final_gds.log; then grep "^\[ERROR\]" $(1)/6_final_gds.log; exit 1; fi
-	@mv $$@.partial $$@
+	@mv $(1)/6_final_partial.gds $$@
 endef
 
 $(eval $(call route_stages,$(PARTITION),lock_partition,,))

@@ -8,11 +8,18 @@
 
 read_db $::env(PICTURE_DB)
 
-# Cells and macros only
+# Cells and macros, and the signal and clock wiring of a routed database
+# when PICTURE_ROUTING is 1
+set routing [expr {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)}]
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
+if {$routing} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+}
 
 # Units by highlight group
 set group 0

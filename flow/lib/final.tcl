@@ -16,9 +16,13 @@ flow_set_rc
 # Fill
 # ----------------------------------------------------------------------------
 
+# The filler placer keeps each gap's implant, so every threshold voltage in
+# use needs its own fillers (DPL-0050 with the primary ones alone).
 set fill_masters {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_masters ${name}_ASAP7_75t_$primary_tag
+foreach tag $vt_tags {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$tag
+  }
 }
 filler_placement $fill_masters
 check_placement -verbose
