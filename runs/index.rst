@@ -25,8 +25,12 @@ R06   lock_partition global route     8      -37.1      -97.0        --      0  
 R07   serchio_hn     global route     8      --         --           --      242        --     --           r07_top_pin_congestion.rst
 R08   lock_partition detailed route   8      -225.9     -45,409.0    --      1          --     --           r08_partition_pin_access.rst
 R09   serchio_hn     detailed route   8      -11.2      -121.2       --      0          168    3,618        r09_top_htree_routing.rst
+R10   lock_partition final (GDS)      8      -629.2     -184,616.9   -92.0   10         0      8,879        r10_memory_pin_tracks.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
 detailed routing stopped on unroutable pins (DRT-0255), so it has no DRC
-count, and its slack is the global route's estimate without repair.
+count, and its slack is the global route's estimate without repair. R10's
+slacks come from the whole sign-off run of the partition on extracted
+parasitics (setup at SS, hold at FF), its DRC count from the detailed
+router, and its area from the same run.

@@ -59,6 +59,63 @@ edge, until its pin stubs lie on M4 tracks. The partition's memories now
 stand 0.018 um below the core's north edge, and the floorplan check allows
 up to one M4 pitch there and tests every pin stub for an M4 track.
 
+The partition was built again from the floorplan at commit 8fbaa5a. The
+clock tree stage ended at -1.4 ps on placement parasitics (62,290 cells,
+54.4% utilization), and global routing kept 10 overflowing cells, which the
+stage now leaves to the detailed router. Detailed routing converged and
+left no marker, in 76 minutes on 8 threads:
+
+=========== =========== =========== ===========
+Round       Markers     Round       Markers
+=========== =========== =========== ===========
+0           23,682      5           29
+1           4,598       6           29
+2           3,425       7           6
+3           247         8           1
+4           31          9           0
+=========== =========== =========== ===========
+
+Round 0 had no M4 Rect Only marker left, and V4 cut spacing fell from 546 to
+198. The final stage (fill, DEF, netlist, SPEF) first stopped at DPL-0050,
+since the filler placer keeps each gap's implant and only the primary
+threshold voltage's fillers were listed, and the GDS writer refused a file
+name without the .gds suffix. Both were fixed (commit 616fc36).
+
+On extracted parasitics the routed partition misses badly, at -629.2 ps
+worst setup slack (slow corner, TNS -184,616.9 ps) and -92.0 ps worst hold
+slack (fast corner):
+
+::
+
+    g_bank[3].u_pipeline/u_bank.u_macro/rclk   409.9   (ICGx4 GCLK, 44.2 fF, slew 308.9 ps)
+    .../u_bank.u_macro/rdata_out[3]            649.7
+    g_bank[3].u_pipeline/_4134_/Y  NAND2x1     698.0   (37.4 fF)
+    g_bank[3].u_pipeline/_4266_/Y  OAI21x1    1234.8   (35.3 fF, slew 575.6 ps)
+    u_waiters/free_count[8]/D                 1998.2   slack -629.2
+
+The cause is placement. Each bank's pipeline lies tens of microns from its
+memory's pin channel, pulled towards the window, the splitter and the
+waiter engine, and its nets to the memory run around the memory row:
+
+================ ============================ =====================
+Unit             Cell centroid (um)           Memory pin edge (um)
+================ ============================ =====================
+bank 0 pipeline  37.1, 54.0                   x = 8.364, y > 115
+bank 1 pipeline  42.6, 65.7                   x = 20.364, y > 115
+bank 2 pipeline  60.9, 71.7                   x = 37.116, y > 115
+bank 3 pipeline  73.5, 91.5                   x = 49.116, y > 115
+waiter engine    54.4, 102.7                  x = 65.868, y > 107
+================ ============================ =====================
+
+Bank 3's read clock gate stands at (69.4, 146.6) um, east of the pool, and
+its gated clock reaches the bank's clock pin at x = 49.1 um only by way of
+the channel mouth, about 100 um of wire. Global routing had left the timing
+unseen, because with cells overflowing its report fell back to placement
+estimates (-6.6 ps). No ECO ran, since the ECO stage is out of the chain
+(below). Keeping each bank's memory-side logic near its channel mouth, by
+regions or by the placement of its read and clock-gate cells, is the next
+step for the partition.
+
 Top trials
 ==========
 

@@ -58,6 +58,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after floorplan and stitched after global placement"
 
+# Window entry slot bit 0: no reset, and every write sets it
+[[retimed]]
+registers = ["u_window.entry_used[0]", "u_window.entry_used[4]", "u_window.entry_used[8]",
+             "u_window.entry_used[12]", "u_window.entry_used[16]", "u_window.entry_used[20]",
+             "u_window.entry_used[24]", "u_window.entry_used[28]"]
+reason    = "bit 0 of each window entry's slot-used vector has no reset and is written only with 1, so synthesis ties it to 1 and the flop is removed"
+
 # ============================================================================
 # Coverage exclusions
 # ============================================================================

@@ -11,12 +11,14 @@ a top level, `serchio_hn`, with four copies of the hardened partition
 `lock_partition`.
 
 The design is **not signed off**. The RTL is frozen at commit 7abdb24.
-Both levels have their clock trees and are routed globally. The top is
-also routed in detail, on views of the partition from global routing, with
-168 markers left in the route-table pin channels (run R09). The partition's
-detailed routing stops at the pins of its fourth lock bank (run R08), so
-neither level has a GDS yet, and the whole sign-off run has not been made
-at either level.
+The partition is routed, with no marker left by the detailed router, and
+has its GDS (run R10, flow at commit 8fbaa5a, final stage at 616fc36). Its
+whole sign-off run ends in SIGNOFF FAIL: DRC, LVS, IR drop, equivalence,
+gate-level simulation and the function checks pass, while timing misses by
+629 ps at the slow corner and 92 ps of hold at the fast corner, because
+each bank's pipeline was placed 40 to 60 um from its memory's pins (R10).
+The top level routes clean on trial views of the partition (R10); its
+build on the routed partition's views is described under Status.
 
 ![Placed top level: four partition copies around the central arm, route tables at its ends](doc/pictures/serchio_hn_placed.png)
 
@@ -24,6 +26,13 @@ The picture shows the placed top level of run R04 (commit 1781a5f): the four
 partition copies in a 2x2 arrangement, the route-table SRAM pairs at the
 north and south ends of the vertical arm, and the top logic in its middle.
 The placed partition is in `doc/pictures/lock_partition_placed.png`.
+
+![Routed partition: lock banks and pool along the north edge, units highlighted](doc/pictures/lock_partition_routed.png)
+
+The routed partition of run R10 (made by `make picture-partition-routed`):
+the four lock banks and the waiter pool in one row along the north edge,
+the ports on the east edge, and the units in their highlight colours, with
+signal and clock wiring.
 
 ## Targets and measured results
 
@@ -33,7 +42,7 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -0.2 ps after its clock tree (placement parasitics), -225.9 ps on global-route estimates before any repair; top -11.2 ps at global routing | R06 at 7fa7c76, R08 at 58818cb, R09 at c4854b4 |
+| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -629.2 ps at SS on extracted parasitics (610 endpoints miss); top +1.2 ps at global routing on the routed partition's views (R11) | R10 whole sign-off run at 616fc36, R11 |
 | scan shift | 100 MHz | constrained; not yet timed on routed views | early sign-off, bd70902 |
 | uncertainty | 35 ps setup, 10 ps hold | in every mode's SDC | early sign-off, bd70902 |
 | request and response budgets | 470 ps outside | constrained at the mean clock arrival (rst_n from the ideal edge) | early sign-off, bd70902 |
@@ -42,12 +51,12 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 | insertion delay | at most 595 ps | 490.5 ps to the latest register of either level, slow corner, placement parasitics | R09 |
 | skew | at most 100 ps | 98.0 ps over the registers of both levels (R09); over all sinks a miss, since the partition's memory clock pins arrive 180 ps ahead of its latest registers | R06, R09 |
 | tap spread | at most 20 ps | 0.4 ps | R09 |
-| hold | met at FF | met at the partition's clock tree (+5.0 ps margin); not yet on routed parasitics | R06 |
+| hold | met at FF | partition -92.0 ps at FF in func (164 endpoints), -48.4 ps in shift; no ECO ran | R10 whole sign-off run at 616fc36 |
 | hold buffers | under 10% of cell area | 3,746 in the partition (2.7% added area), 777 at the top | R06, R09 |
 | SLVT share | at most 28% of cells | 16.7% of the partition's cells and 17.5% of the top's at placement | R03, R04 |
-| partition utilization | 52% | 54.5% after the clock tree and hold repair (miss) | R06 |
+| partition utilization | 52% | 54.4% after the clock tree and hold repair (miss) | R10 at 8fbaa5a |
 | plain channels | at most 12 um | 11.88 um horizontal channel | R04 |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | not measured: no routed grid yet | -- |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.242% (VSS) and 0.237% (VDD) with ideal supplies at its M5 pins; top not measured | R10 whole sign-off run at 616fc36 |
 | two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, d997161 |
 | two requests per cycle, one hot word | 2.0 | 2.000 (hot_word_rate) | bench workload, d997161 |
 | uncontended acquire latency | at most 12 cycles | 11 | bench workload, d997161 |
@@ -66,16 +75,20 @@ Closed:
 - Constraints of both modes; sign-off's early run passes lock, sdc, constrained and exceptions at both levels.
 - Scan swapped and stitched by location (4 chains per partition, 4 at the top, 20 chain ports); the gate-level shift simulation passes on every chain of the placed netlists, and no control output is unknown after reset.
 - The top's scripted H-tree on M6 and M7, with the four taps within 0.4 ps of each other at placement.
+- Memory placement on the routing tracks at both levels (pin edges on M5 tracks, pin stubs on M4 tracks), checked by the floorplan check (R08, R10).
+- The routed partition with its GDS (R10); its whole sign-off run passes DRC, LVS, IR drop (0.24%), equivalence, gate-level simulation, crossings, power and every function check, and `runs/signoff.csv` holds its recorded figures.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Partition detailed routing: in four runs the router found no path to pins of the fourth lock bank (DRT-0255). Moving the grid's strap pairs off the pin edges, closing M5 over the pin edges and shifting the routing grid did not remove it. The bank's pin edge lies half an M5 pitch off the track grid, unlike the second bank's, which routes. With the bank moved 0.024 um onto a track, a fifth run passed the point of every earlier stop and was cut off by the end of the session; the floorplan script is to place the memories on M5 tracks, and the partition is to be built again (R08).
-- Top detailed routing leaves M5 spacing markers in the route-table pin channels (R09), the same kind of pin access as the partition's.
-- No GDS, so no whole sign-off run, flat timing on extracted parasitics, clock report on final views, IR drop, DRC or LVS at either level. The scripts for them are in place: `make signoff`, `make views`, `make flat-timing`, `make clock-report`, `make check-targets`.
-- Partition timing once routed: -225.9 ps on global-route estimates before repair, worst at the splitter's clock-gate enables, which sit 180 ps ahead of the registers that feed them, and the waiter free map (R06, R08). The ECO stage (`flow/lib/eco.tcl`) has not yet run on a routed database.
-- Clock skew over all sinks: the partition's memory clock pins arrive 180 ps ahead of its registers (R05, R06).
-- Partition utilization: 54.5% against 52% (R06); the outline's hold allowance is too small.
-- Shift mode: a development run of flat timing found 232 unconstrained endpoints in each partition copy, the walk registers loaded from the pool's read data, whose clock is held off in test mode. They have no constraint or written reason yet.
+- Partition timing (R10): setup -629.2 ps at SS and hold -92.0 ps at FF on extracted parasitics, slews up to 1.4 ns on 328 pins, and 8 register clock pins at 65.7 ps slew at TT. Each bank's pipeline lies 40 to 60 um from its memory's pin channel, so its memory nets and its read clock run around the memory row. Keeping the memory-side logic near each channel mouth is the next step.
+- The ECO stage (`flow/lib/eco.tcl`) is out of the chain: on a top trial its detailed route took every net again over the old wires (R10), so hold was not repaired on the routed partition.
+- scan_out[0] to scan_out[2] of the partition leave their chains' last flops without a port buffer (sign-off's electrical check).
+- The partition's rtl check failed on 8 window slot bits that synthesis ties to 1 (no reset, written only with 1); they are now listed under `[[retimed]]` in its configuration, and the check is being run again.
+- Top level: its build on the routed partition's views (R11) is in progress at the time of writing; no top GDS or whole top sign-off run has landed yet. On trial views it routed with no marker (R10).
+- No flat timing on extracted parasitics, clock report on final views or hand-off views yet, since they need both levels. The scripts are in place: `make views`, `make flat-timing`, `make clock-report`, `make check-targets`, `make signoff`.
+- Clock skew over all sinks: the partition's memory clock pins arrive about 180 ps ahead of its registers (R05, R06), and in R10 bank 3's read clock arrives 100 ps late after a long wire.
+- Partition utilization: 54.4% against 52% (R10); the outline's hold allowance is too small.
+- Shift mode: a development run of flat timing found 232 unconstrained endpoints in each partition copy, the walk registers loaded from the pool's read data, whose clock is held off in test mode. They have no constraint or written reason yet. Sign-off's constrained check passes in shift mode at the partition.
 - Size: the partition is 2.5 times its planned 23,000 cells at the smallest accepted window depth (runs R01 to R03), and the die is 310.5 um instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 - `make signoff` has not been run from a clean checkout.
