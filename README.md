@@ -83,7 +83,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 - Partition timing (R10): setup -629.2 ps at SS and hold -92.0 ps at FF on extracted parasitics, slews up to 1.4 ns on 328 pins, and 8 register clock pins at 65.7 ps slew at TT. Each bank's pipeline lies 40 to 60 um from its memory's pin channel, so its memory nets and its read clock run around the memory row. Keeping the memory-side logic near each channel mouth is the next step.
 - The ECO stage (`flow/lib/eco.tcl`) is out of the chain: on a top trial its detailed route took every net again over the old wires (R10), so hold was not repaired on the routed partition.
 - scan_out[0] to scan_out[2] of the partition leave their chains' last flops without a port buffer (sign-off's electrical check).
-- The partition's rtl check failed on 8 window slot bits that synthesis ties to 1 (no reset, written only with 1); they are now listed under `[[retimed]]` in its configuration, and the check is being run again.
+- The partition's rtl check failed in the whole run on 8 window slot bits that synthesis ties to 1 (no reset, written only with 1). With them listed under `[[retimed]]`, the rtl check run alone passes, with 1,683 of 27,007 compare points resting on 20,000 random cycles instead of a proof; the whole run has not been repeated since.
 - Top level: its build on the routed partition's views (R11) is in progress at the time of writing; no top GDS or whole top sign-off run has landed yet. On trial views it routed with no marker (R10).
 - No flat timing on extracted parasitics, clock report on final views or hand-off views yet, since they need both levels. The scripts are in place: `make views`, `make flat-timing`, `make clock-report`, `make check-targets`, `make signoff`.
 - Clock skew over all sinks: the partition's memory clock pins arrive about 180 ps ahead of its registers (R05, R06), and in R10 bank 3's read clock arrives 100 ps late after a long wire.
