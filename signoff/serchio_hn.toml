@@ -46,9 +46,28 @@ model = ["rtl/macros/fakeram_256x64.v"]
 
 # Reset
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizer is bypassed and rst_n drives the reset tree directly, so that the tester controls reset (specification, section 6.3)"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
+modes  = ["func"]
 reason = "asserts asynchronously at the pin and is released through the two-stage reset synchronizer"
+
+# Outputs and inputs that the interface leaves fixed or unread
+[[allow]]
+what   = "constant_output"
+names  = ["rsp0_flit[55]", "rsp1_flit[55]"]
+reason = "the response status codes run from 0x1 to 0x4 (interface specification, section 2.2), so the top bit of the status field is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+          "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and no writable register field reaches above bit 25 (NODE_BASE bits 25:0, ROUTE bits 24:0; interface specification, section 7.2)"
 
 # Scan
 [[inserted]]

@@ -11,14 +11,16 @@ a top level, `serchio_hn`, with four copies of the hardened partition
 `lock_partition`.
 
 The design is **not signed off**. The RTL is frozen at commit 7abdb24.
-The partition is routed, with no marker left by the detailed router, and
-has its GDS (run R10, flow at commit 8fbaa5a, final stage at 616fc36). Its
-whole sign-off run ends in SIGNOFF FAIL: DRC, LVS, IR drop, equivalence,
-gate-level simulation and the function checks pass, while timing misses by
-629 ps at the slow corner and 92 ps of hold at the fast corner, because
-each bank's pipeline was placed 40 to 60 um from its memory's pins (R10).
-The top level routes clean on trial views of the partition (R10); its
-build on the routed partition's views is described under Status.
+Both levels are routed, with no marker left by the detailed router, and
+have their GDS: the partition in run R10 (flow at commit 8fbaa5a, final
+stage at 616fc36) and the top on the routed partition's views in run R11
+(same flow). The whole sign-off run of each level ends in SIGNOFF FAIL,
+each miss listed in `signoff/pending`. At the partition, DRC, LVS, IR drop,
+equivalence, gate-level simulation and the function checks pass, while
+timing misses by 629 ps at the slow corner and 92 ps of hold at the fast
+corner, because each bank's pipeline was placed 40 to 60 um from its
+memory's pins (R10). At the top, setup holds (+1.4 ps), hold misses by
+33 ps, and 48 west-edge pins short to the M6 supply straps (R11).
 
 ![Placed top level: four partition copies around the central arm, route tables at its ends](doc/pictures/serchio_hn_placed.png)
 
@@ -34,6 +36,13 @@ the four lock banks and the waiter pool in one row along the north edge,
 the ports on the east edge, and the units in their highlight colours, with
 signal and clock wiring.
 
+![Routed top level: partition copies as blocks, the arm's logic and route tables, west pins over the partitions](doc/pictures/serchio_hn_routed.png)
+
+The routed top level of run R11 (made by `make picture-top-routed`): the
+four partition copies drawn as their abstracts, the route-table pairs at
+the ends of the arm, the top's logic in its middle, the clock trunk in the
+horizontal channel, and the west pins' M6 wiring over the western copies.
+
 ## Targets and measured results
 
 The specification's targets are listed below against the latest measured
@@ -42,26 +51,26 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -629.2 ps at SS on extracted parasitics (610 endpoints miss); top +1.2 ps at global routing on the routed partition's views (R11) | R10 whole sign-off run at 616fc36, R11 |
-| scan shift | 100 MHz | constrained; not yet timed on routed views | early sign-off, bd70902 |
+| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -629.2 ps at SS on extracted parasitics (610 endpoints miss); top +1.4 ps on the partition's views; flat -626.7 ps at SS | R10 and R11 sign-off runs at 616fc36, flat timing R11 |
+| scan shift | 100 MHz | flat setup +3,425.6 ps at SS; hold -54.6 ps (SS) and -48.4 ps (FF) inside the partition's walk registers | flat timing R11 |
 | uncertainty | 35 ps setup, 10 ps hold | in every mode's SDC | early sign-off, bd70902 |
 | request and response budgets | 470 ps outside | constrained at the mean clock arrival (rst_n from the ideal edge) | early sign-off, bd70902 |
 | AHB-Lite budget | 647 ps outside | constrained at the mean clock arrival | early sign-off, bd70902 |
 | partition budgets | 50% of the period outside | 588 ps in the partition's configuration | early sign-off, bd70902 |
-| insertion delay | at most 595 ps | 490.5 ps to the latest register of either level, slow corner, placement parasitics | R09 |
-| skew | at most 100 ps | 98.0 ps over the registers of both levels (R09); over all sinks a miss, since the partition's memory clock pins arrive 180 ps ahead of its latest registers | R06, R09 |
-| tap spread | at most 20 ps | 0.4 ps | R09 |
-| hold | met at FF | partition -92.0 ps at FF in func (164 endpoints), -48.4 ps in shift; no ECO ran | R10 whole sign-off run at 616fc36 |
-| hold buffers | under 10% of cell area | 3,746 in the partition (2.7% added area), 777 at the top | R06, R09 |
-| SLVT share | at most 28% of cells | 16.7% of the partition's cells and 17.5% of the top's at placement | R03, R04 |
-| partition utilization | 52% | 54.4% after the clock tree and hold repair (miss) | R10 at 8fbaa5a |
-| plain channels | at most 12 um | 11.88 um horizontal channel | R04 |
+| insertion delay | at most 595 ps | 524.6 ps to the latest sink of either level, slow corner, final views | clock report R11 |
+| skew | at most 100 ps | 136.1 ps over 39,309 sinks of both levels (miss), the latest being bank 3's read clock pins and the ingress capture registers | clock report R11 |
+| tap spread | at most 20 ps | 0.5 ps | clock report R11 |
+| hold | met at FF | partition -92.0 ps at FF in func (164 endpoints), -48.4 ps in shift; top -18.9 ps at FF; flat -91.1 ps at FF; no ECO ran | R10 and R11 sign-off runs, flat timing R11 |
+| hold buffers | under 10% of cell area | 3.20% of the partition's cell area (3,892 buffers), 1.65% of the top's (777) | make check-targets, R10 and R11 |
+| SLVT share | at most 28% of cells | 18.45% of the partition's cells, 16.16% of the top's | make check-targets, R10 and R11 |
+| partition utilization | 52% | 54.41% of the core (miss) | make check-targets, R10 |
+| plain channels | at most 12 um | 11.88 um horizontal channel | make check-targets, R11 |
 | static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.242% (VSS) and 0.237% (VDD) with ideal supplies at its M5 pins; top not measured | R10 whole sign-off run at 616fc36 |
 | two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, d997161 |
 | two requests per cycle, one hot word | 2.0 | 2.000 (hot_word_rate) | bench workload, d997161 |
 | uncontended acquire latency | at most 12 cycles | 11 | bench workload, d997161 |
 | rates at WINDOW_DEPTH 16 and 24 | 2.0 | 2.000 and 2.000 at both | make bench-depths, d997161 |
-| size | about 106,000 cells, 24 SRAMs | 247,319 placed cells (4 x 56,420 + 21,639), 24 SRAMs | R03, R04 |
+| size | about 106,000 cells, 24 SRAMs | 272,612 placed cells (4 x 62,285 + 23,472, fill aside), 24 SRAMs | sign-off runs R10, R11 |
 | die | square, from 52% partition utilization | 310.5 x 310.5 um (96,410 um2), partitions 129.168 x 149.040 um | specification, section 7 |
 
 ## Status
@@ -77,19 +86,21 @@ Closed:
 - The top's scripted H-tree on M6 and M7, with the four taps within 0.4 ps of each other at placement.
 - Memory placement on the routing tracks at both levels (pin edges on M5 tracks, pin stubs on M4 tracks), checked by the floorplan check (R08, R10).
 - The routed partition with its GDS (R10); its whole sign-off run passes DRC, LVS, IR drop (0.24%), equivalence, gate-level simulation, crossings, power and every function check, and `runs/signoff.csv` holds its recorded figures.
+- The top routed on the routed partition's views with its GDS (R11), the hand-off views (`make views`: GDS, LEF, Liberty of three corners each from its own session, netlists, SPEF, SDC, clock report), flat timing of both levels in both modes at three corners, and the clock report (tap spread 0.5 ps, insertion 524.6 ps).
 
 Open, each listed in `signoff/pending` where it is a miss:
 
 - Partition timing (R10): setup -629.2 ps at SS and hold -92.0 ps at FF on extracted parasitics, slews up to 1.4 ns on 328 pins, and 8 register clock pins at 65.7 ps slew at TT. Each bank's pipeline lies 40 to 60 um from its memory's pin channel, so its memory nets and its read clock run around the memory row. Keeping the memory-side logic near each channel mouth is the next step.
-- The ECO stage (`flow/lib/eco.tcl`) is out of the chain: on a top trial its detailed route took every net again over the old wires (R10), so hold was not repaired on the routed partition.
-- scan_out[0] to scan_out[2] of the partition leave their chains' last flops without a port buffer (sign-off's electrical check).
-- The partition's rtl check failed in the whole run on 8 window slot bits that synthesis ties to 1 (no reset, written only with 1). With them listed under `[[retimed]]`, the rtl check run alone passes, with 1,683 of 27,007 compare points resting on 20,000 random cycles instead of a proof; the whole run has not been repeated since.
-- Top level: its build on the routed partition's views (R11) is in progress at the time of writing; no top GDS or whole top sign-off run has landed yet. On trial views it routed with no marker (R10).
-- No flat timing on extracted parasitics, clock report on final views or hand-off views yet, since they need both levels. The scripts are in place: `make views`, `make flat-timing`, `make clock-report`, `make check-targets`, `make signoff`.
-- Clock skew over all sinks: the partition's memory clock pins arrive about 180 ps ahead of its registers (R05, R06), and in R10 bank 3's read clock arrives 100 ps late after a long wire.
-- Partition utilization: 54.4% against 52% (R10); the outline's hold allowance is too small.
-- Shift mode: a development run of flat timing found 232 unconstrained endpoints in each partition copy, the walk registers loaded from the pool's read data, whose clock is held off in test mode. They have no constraint or written reason yet. Sign-off's constrained check passes in shift mode at the partition.
-- Size: the partition is 2.5 times its planned 23,000 cells at the smallest accepted window depth (runs R01 to R03), and the die is 310.5 um instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
+- Top (R11): 48 west-edge M6 pins short to the M6 supply straps (pins placed without regard to the strap pitch); hold -32.8 ps at SS and -18.9 ps at FF; one TIELO cell drives 159 pins (4.53 ns slew, no tie fanout repair in the flow); 58 ports without a buffer; port skew 83.4 ps on the ingress capture registers against 58.8 ps.
+- The ECO stage (`flow/lib/eco.tcl`) is out of the chain: on a top trial its detailed route took every net again over the old wires (R10), so hold was not repaired on the routed databases.
+- scan_out[0] to scan_out[2] of the partition leave their chains' last flops without a port buffer.
+- Clock skew over all sinks of both levels: 136.1 ps on the final views (R11), against 100 ps.
+- The partition's rtl check failed in its whole run on 8 window slot bits that synthesis ties to 1 (no reset, written only with 1). With them listed under `[[retimed]]`, the rtl check run alone passes, with 1,683 of 27,007 compare points resting on 20,000 random cycles instead of a proof; the whole run has not been repeated since.
+- The top's structure and crossings checks failed on two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode, which the configuration had not listed. They are now listed with their reasons; see the top's section of `runs/r11_top_on_routed_partition.rst` for the check run after the change.
+- The top's whole run cannot pass `levels` while the partition's run fails.
+- Partition utilization: 54.41% against 52% (R10); the outline's hold allowance is too small.
+- Shift mode: flat timing reports 232 unconstrained endpoints in each partition copy, the walk registers loaded from the pool's read data, whose clock is held off in test mode. They have no constraint or written reason yet. Sign-off's constrained check passes in shift mode at both levels.
+- Size: the partition is 2.7 times its planned 23,000 cells at the smallest accepted window depth, and the die is 310.5 um instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 - `make signoff` has not been run from a clean checkout.
 
@@ -101,7 +112,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 | `make bench` | the twelve testbench runs on Verilator, logs in `build/bench/logs` |
 | `make bench-depths` | the workload run at `WINDOW_DEPTH` 16 and 24 |
 | `make model` | the Murphi models (needs Debian's `rumur`), outside CI |
-| `make final-partition`, `make final-top` | each level through routing, ECO and GDS |
+| `make final-partition`, `make final-top` | each level through routing and GDS; the ECO stage (`make eco-partition`, `make eco-top`) is out of the chain |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlists, SPEF, SDC and the clock report |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level and the project's own checks; takes hours |
 | `make scan-shift`, `make xprop` | the gate-level scan shift and reset simulations (Icarus) |
