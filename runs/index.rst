@@ -26,6 +26,7 @@ R07   serchio_hn     global route     8      --         --           --      242
 R08   lock_partition detailed route   8      -225.9     -45,409.0    --      1          --     --           r08_partition_pin_access.rst
 R09   serchio_hn     detailed route   8      -11.2      -121.2       --      0          168    3,618        r09_top_htree_routing.rst
 R10   lock_partition final (GDS)      8      -629.2     -184,616.9   -92.0   10         0      8,879        r10_memory_pin_tracks.rst
+R11   serchio_hn     final (GDS)      8      +1.4       0            -18.9   0          0      3,439        r11_top_on_routed_partition.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -33,4 +34,5 @@ detailed routing stopped on unroutable pins (DRT-0255), so it has no DRC
 count, and its slack is the global route's estimate without repair. R10's
 slacks come from the whole sign-off run of the partition on extracted
 parasitics (setup at SS, hold at FF), its DRC count from the detailed
-router, and its area from the same run.
+router, and its area from the same run. R11's come from the top's whole
+sign-off run in the same way, on the routed partition's views.

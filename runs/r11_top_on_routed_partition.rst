@@ -78,7 +78,8 @@ build. Its figures and misses are listed in the README and in
   allowed).
 - Two constant response bits, seven unread AHB-Lite inputs and the reset
   bypass in shift mode, which the configuration had not listed; they are
-  now listed with their reasons.
+  now listed with their reasons, and the structure and crossings checks,
+  run alone after that change, pass (7 of 7 and 6 of 6 items).
 
 Flat timing (``make flat-timing``) of both levels, with each partition copy's
 SPEF, 5% OCV and CRPR, gave the following worst slacks (ps):

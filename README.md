@@ -96,7 +96,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 - scan_out[0] to scan_out[2] of the partition leave their chains' last flops without a port buffer.
 - Clock skew over all sinks of both levels: 136.1 ps on the final views (R11), against 100 ps.
 - The partition's rtl check failed in its whole run on 8 window slot bits that synthesis ties to 1 (no reset, written only with 1). With them listed under `[[retimed]]`, the rtl check run alone passes, with 1,683 of 27,007 compare points resting on 20,000 random cycles instead of a proof; the whole run has not been repeated since.
-- The top's structure and crossings checks failed on two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode, which the configuration had not listed. They are now listed with their reasons; see the top's section of `runs/r11_top_on_routed_partition.rst` for the check run after the change.
+- The top's structure and crossings checks failed on two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode, which the configuration had not listed. They are now listed with their reasons, and both checks, run alone after the change, pass; the whole run has not been repeated since.
 - The top's whole run cannot pass `levels` while the partition's run fails.
 - Partition utilization: 54.41% against 52% (R10); the outline's hold allowance is too small.
 - Shift mode: flat timing reports 232 unconstrained endpoints in each partition copy, the walk registers loaded from the pool's read data, whose clock is held off in test mode. They have no constraint or written reason yet. Sign-off's constrained check passes in shift mode at both levels.
