@@ -62,14 +62,21 @@ stage reported +1.4 ps setup at SS and -32.7 ps hold at FF.
 Sign-off and flat timing
 ========================
 
-The whole sign-off run of the top was started with ``--record`` on this
-build. Its figures and misses are listed in the README and in
-``signoff/pending``. Among the misses found in it:
+The whole sign-off run of the top (``--record``, 10 jobs, 26 minutes, DRC
+in 205 windows taking most of it) ended in SIGNOFF FAIL: 20 checks passed,
+among them equivalence, rtl, gate-level simulation, IR drop (0.771% on VSS,
+0.768% on VDD, at most 2.5%), power (124.1 mW with each copy's own run),
+mutants and the function checks. Failed were structure, crossings,
+routing, drc, lvs, slack, clocks, electrical and levels:
 
 - 48 shorts between west-edge M6 pins and the M6 supply straps at the die
   edge, which the detailed router did not report, since the pins are fixed
   shapes. The pins stand every 0.384 um without regard to the straps'
-  5.4 um pitch.
+  5.4 um pitch. LVS sees them as two shorts of VDD and VSS to request-link
+  pins, and DRC as M6 bends and spacing faults at the west edge.
+- Six M6 widths that are an even multiple of the minimum width, on the
+  H-tree's wide M6 wires near its north tap and the centre.
+- levels, since the partition's own run failed.
 - One TIELO cell drives 159 pins across the die (4.53 ns slew), since the
   flow has no tie fanout repair.
 - 58 ports meet logic without a buffer.
@@ -84,15 +91,33 @@ build. Its figures and misses are listed in the README and in
 Flat timing (``make flat-timing``) of both levels, with each partition copy's
 SPEF, 5% OCV and CRPR, gave the following worst slacks (ps):
 
-=========== ============ ============ ============
-Mode        Corner       Setup        Hold
-=========== ============ ============ ============
-func        slow         -626.7       -54.5
-func        typical      -217.3       -75.0
-func        fast         +0.3         -91.1
-shift       slow         +3,425.6     -54.6
-shift       fast         +4,412.2     -48.4
-=========== ============ ============ ============
+=========== ============ ============ ============ ================= ================
+Mode        Corner       Setup        Hold         Setup, partition  Hold, partition
+                                                   ports             ports
+=========== ============ ============ ============ ================= ================
+func        slow         -626.7       -54.5        +28.7             +21.2
+func        typical      -217.3       -75.0        +276.9            +19.1
+func        fast         +0.3         -91.1        +401.9            +16.5
+shift       slow         +3,425.6     -54.6        +3,425.6          +21.2
+shift       typical      +4,059.3     -45.0        +4,059.3          +19.1
+shift       fast         +4,412.2     -48.4        +4,412.2          +16.5
+=========== ============ ============ ============ ================= ================
+
+Paths through the partition ports hold in every session, so the misses lie
+inside the partition. Each session took 209 to 313 s on one thread, with
+272,636 leaf instances. An excerpt of the slow func session's report:
+
+::
+
+    Flat timing of serchio_hn, mode func, corner slow (SS)
+    leaf instances     272636
+    parasitics         every loaded net; 4209 drivers without loads left out
+    derates            cells and nets 0.95 early, 1.05 late; memories 0.90 and 1.10
+    CRPR               on, same_pin
+    Startpoint: u_partition1/g_bank[3].u_pipeline/u_bank.u_macro
+    Endpoint: u_partition1/u_waiters/free_count[8]$_SDFF_PN1_
+    setup_wns_ps       -626.7
+    hold_wns_ps        -54.5
 
 The shift sessions also report the unconstrained walk registers (README).
 The clock report of the final views gives the following (slow corner,

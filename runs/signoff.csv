@@ -15,3 +15,20 @@ lock_partition,setup_slack_ns,-0.629165
 lock_partition,synth_cells,58946
 lock_partition,timed_endpoints,44313
 lock_partition,wire_length_um,462629
+serchio_hn,bench_acquire_latency_cycles,11
+serchio_hn,bench_acquire_release_rate,1.017
+serchio_hn,bench_bank_spread_rate,2
+serchio_hn,bench_hot_word_rate,2
+serchio_hn,cell_area_um2,3438.46
+serchio_hn,core_area_um2,96242.6
+serchio_hn,die_area_um2,96410.2
+serchio_hn,excepted_endpoints,24
+serchio_hn,exceptions,7
+serchio_hn,hold_slack_ns,-0.032762
+serchio_hn,max_delays_ns,11.176
+serchio_hn,period_ns,1.176
+serchio_hn,power_mw,124.114
+serchio_hn,setup_slack_ns,0.001365
+serchio_hn,synth_cells,22156
+serchio_hn,timed_endpoints,23348
+serchio_hn,wire_length_um,258571

@@ -19,8 +19,10 @@ each miss listed in `signoff/pending`. At the partition, DRC, LVS, IR drop,
 equivalence, gate-level simulation and the function checks pass, while
 timing misses by 629 ps at the slow corner and 92 ps of hold at the fast
 corner, because each bank's pipeline was placed 40 to 60 um from its
-memory's pins (R10). At the top, setup holds (+1.4 ps), hold misses by
-33 ps, and 48 west-edge pins short to the M6 supply straps (R11).
+memory's pins (R10). At the top, setup holds (+1.4 ps), IR drop is 0.77%,
+and the misses are hold (-33 ps), 48 west-edge pins shorted to the M6
+supply straps (routing, LVS and DRC), six M6 widths on the H-tree, and
+the partition's failed run (levels) (R11).
 
 ![Placed top level: four partition copies around the central arm, route tables at its ends](doc/pictures/serchio_hn_placed.png)
 
@@ -65,7 +67,7 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 | SLVT share | at most 28% of cells | 18.45% of the partition's cells, 16.16% of the top's | make check-targets, R10 and R11 |
 | partition utilization | 52% | 54.41% of the core (miss) | make check-targets, R10 |
 | plain channels | at most 12 um | 11.88 um horizontal channel | make check-targets, R11 |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.242% (VSS) and 0.237% (VDD) with ideal supplies at its M5 pins; top not measured | R10 whole sign-off run at 616fc36 |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.242% (VSS) and 0.237% (VDD) with ideal supplies at its M5 pins; top 0.771% (VSS) and 0.768% (VDD) over its M9 pins | R10 and R11 whole sign-off runs |
 | two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, d997161 |
 | two requests per cycle, one hot word | 2.0 | 2.000 (hot_word_rate) | bench workload, d997161 |
 | uncontended acquire latency | at most 12 cycles | 11 | bench workload, d997161 |
