@@ -453,19 +453,26 @@ Both levels share the remaining stages, listed below.
 Stage           Script                         Output            Contents
 =============== ============================== ================= ========================================
 global route    ``flow/lib/global_route.tcl``  ``5_1_grt.odb``   routing with the platform's 0.25
-                                                                 adjustment, no timing repair
+                                                                 adjustment, no timing repair, up to
+                                                                 50 overflowing cells left to the
+                                                                 detailed router
 detailed route  ``flow/lib/detail_route.tcl``  ``5_2_route.odb`` up to 64 rounds, DRC report
 ECO             ``flow/lib/eco.tcl``           ``5_3_eco.odb``   extraction, setup and hold repair on
                                                                  extracted parasitics, new and resized
-                                                                 cells placed, their nets rerouted
-final           ``flow/lib/final.tcl``         ``6_final.*``     fill and decap, DEF, netlist, SPEF,
-                                                                 final reports
+                                                                 cells placed, their nets rerouted;
+                                                                 out of the chain (below)
+final           ``flow/lib/final.tcl``         ``6_final.*``     fill and decap of every threshold
+                                                                 voltage, DEF, netlist, SPEF, final
+                                                                 reports, read from ``5_2_route``
 GDS             ``klayout`` in ``mk/flow.mk``  ``6_final.gds``   the DEF streamed with the cells' GDS
 =============== ============================== ================= ========================================
 
-Timing is repaired after the clock tree and in the ECO stage, not at
-global routing, since the partition's incremental reroute after repair did
-not end within 45 minutes (run R06). The partition's timing views are
+Timing is repaired after the clock tree, not at global routing, since the
+partition's incremental reroute after repair did not end within 45 minutes
+(run R06). The ECO stage is out of the chain (``FINAL_SOURCE`` is
+``5_2_route``): on a top trial its detailed route took every net again over
+the wires still in the database (run R10), so no repair runs on the routed
+databases yet. The partition's timing views are
 written from its final database and SPEF, one session per corner (slow, typical, fast), without port drivers
 and without derates, since the top applies both to the whole path.
 
@@ -475,8 +482,9 @@ and without derates, since the top applies both to the whole path.
 ``scripts/check_floorplan.tcl`` reads a placed partition database and holds
 it, and the flow's settings, to the targets below. The targets are typed in
 the script, apart from the flow's settings. ``check-floorplan-fails`` turns
-one lock bank R90 with ``tests/cases/rotated_macro.tcl`` and requires the
-check to reject it.
+one lock bank R90 with ``tests/cases/rotated_macro.tcl`` and moves one
+half an M5 pitch off its track with ``tests/cases/off_track_macro.tcl``,
+and requires the check to reject each.
 
 =================== ==========================================================
 Target              Rule
