@@ -14,10 +14,14 @@ The design is **not signed off**. The RTL is frozen at commit 7abdb24.
 Both levels are routed, with no marker left by the detailed router, and
 have their GDS: the partition in run R10 (flow at commit 8fbaa5a, final
 stage at 616fc36) and the top on the routed partition's views in run R11
-(same flow). The whole sign-off run of each level ends in SIGNOFF FAIL,
-each miss listed in `signoff/pending`. At the partition, DRC, LVS, IR drop,
-equivalence, gate-level simulation and the function checks pass, while
-timing misses by 629 ps at the slow corner and 92 ps of hold at the fast
+(same flow). The first whole sign-off run of each level ended in SIGNOFF FAIL. After
+the configuration listed what those runs found in synthesis and in the
+interface (retimed window bits, constant and unread ports, the reset
+bypass in shift mode), a second whole run of the partition, at commit
+cbc5f3f, ends in SIGNOFF OPEN: 25 checks pass, among them DRC, LVS, IR
+drop, equivalence, rtl, gate-level simulation, record and the function
+checks, and slack, clocks and electrical are open in `signoff/pending`.
+Timing misses by 629 ps at the slow corner and 92 ps of hold at the fast
 corner, because each bank's pipeline was placed 40 to 60 um from its
 memory's pins (R10). At the top, setup holds (+1.4 ps), IR drop is 0.77%,
 and the misses are hold (-33 ps), 48 west-edge pins shorted to the M6
@@ -97,7 +101,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 - The ECO stage (`flow/lib/eco.tcl`) is out of the chain: on a top trial its detailed route took every net again over the old wires (R10), so hold was not repaired on the routed databases.
 - scan_out[0] to scan_out[2] of the partition leave their chains' last flops without a port buffer.
 - Clock skew over all sinks of both levels: 136.1 ps on the final views (R11), against 100 ps.
-- The partition's rtl check failed in its whole run on 8 window slot bits that synthesis ties to 1 (no reset, written only with 1). With them listed under `[[retimed]]`, the rtl check run alone passes, with 1,683 of 27,007 compare points resting on 20,000 random cycles instead of a proof; the whole run has not been repeated since.
+- The partition's rtl check failed in its first whole run on 8 window slot bits that synthesis ties to 1 (no reset, written only with 1). With them listed under `[[retimed]]` it passes in the second whole run, with 1,683 of 27,007 compare points resting on 20,000 random cycles instead of a proof.
 - The top's structure and crossings checks failed on two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode, which the configuration had not listed. They are now listed with their reasons, and both checks, run alone after the change, pass; the whole run has not been repeated since.
 - The top's whole run cannot pass `levels` while the partition's run fails.
 - Partition utilization: 54.41% against 52% (R10); the outline's hold allowance is too small.
