@@ -134,3 +134,12 @@ skew over 39,309 sinks      136.1 ps     100 ps
 The latest sinks are bank 3's read clock pins in every copy (the long
 gated clock of R10) and the ingress capture registers; the earliest are
 window slot registers of the partitions.
+
+A second whole run at commit cbc5f3f, with the constant and unread ports
+and the reset bypass listed, ended as follows; its record check compared
+the main figures with ``runs/signoff.csv`` and passed:
+
+::
+
+    SIGNOFF OPEN serchio_hn (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks,
+      electrical, levels; not applicable: frozen, antenna, rebuilt, faults

@@ -23,10 +23,12 @@ drop, equivalence, rtl, gate-level simulation, record and the function
 checks, and slack, clocks and electrical are open in `signoff/pending`.
 Timing misses by 629 ps at the slow corner and 92 ps of hold at the fast
 corner, because each bank's pipeline was placed 40 to 60 um from its
-memory's pins (R10). At the top, setup holds (+1.4 ps), IR drop is 0.77%,
-and the misses are hold (-33 ps), 48 west-edge pins shorted to the M6
-supply straps (routing, LVS and DRC), six M6 widths on the H-tree, and
-the partition's failed run (levels) (R11).
+memory's pins (R10). A second whole run of the top at the same commit ends in SIGNOFF OPEN:
+23 checks pass, among them structure, crossings, equivalence, rtl, IR drop
+(0.77%) and record, and routing, drc, lvs, slack, clocks, electrical and
+levels are open. Its setup holds (+1.4 ps); the misses are hold (-33 ps),
+48 west-edge pins shorted to the M6 supply straps (routing, LVS and DRC),
+six M6 widths on the H-tree, and the partition's run (levels) (R11).
 
 ![Placed top level: four partition copies around the central arm, route tables at its ends](doc/pictures/serchio_hn_placed.png)
 
@@ -102,7 +104,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 - scan_out[0] to scan_out[2] of the partition leave their chains' last flops without a port buffer.
 - Clock skew over all sinks of both levels: 136.1 ps on the final views (R11), against 100 ps.
 - The partition's rtl check failed in its first whole run on 8 window slot bits that synthesis ties to 1 (no reset, written only with 1). With them listed under `[[retimed]]` it passes in the second whole run, with 1,683 of 27,007 compare points resting on 20,000 random cycles instead of a proof.
-- The top's structure and crossings checks failed on two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode, which the configuration had not listed. They are now listed with their reasons, and both checks, run alone after the change, pass; the whole run has not been repeated since.
+- The top's structure and crossings checks failed on two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode, which the configuration had not listed. They are now listed with their reasons, and both checks pass in the second whole run.
 - The top's whole run cannot pass `levels` while the partition's run fails.
 - Partition utilization: 54.41% against 52% (R10); the outline's hold allowance is too small.
 - Shift mode: flat timing reports 232 unconstrained endpoints in each partition copy, the walk registers loaded from the pool's read data, whose clock is held off in test mode. They have no constraint or written reason yet. Sign-off's constrained check passes in shift mode at both levels.
