@@ -283,6 +283,27 @@ The soft blockages keep global placement out of the channels. Detailed
 placement may still put repair and hold buffers there, which leaves room
 for about five buffers per memory input near its pin.
 
+The global placer takes a net's length as a straight line through a
+memory, but the memories block M1 to M4 and the partition has no
+horizontal layer above them. In run R10 it placed bank 3's pipeline east
+of the pool, and the bank's memory nets ran round the memory row (35 to
+44 fF each, setup -629.2 ps once extracted). The measures that followed:
+
+* After global placement each memory's clock gate is moved beside the
+  clock pin that it drives, on the memory's pin edge, and the detailed
+  placer legalizes it there. Bank 3's read clock gate had stood east of
+  the pool, about 100 um of gated clock wire from its pin, so that the
+  bank's read clock arrived 150 ps after the registers' (R10).
+* Global routing now repairs slews, setup and hold on the router's own
+  parasitics (section 7.3), which see the way round the memory row.
+* An exclusive fence for the four bank pipelines under the channel mouths
+  (``fence_instances`` in ``flow/lib/floorplan.tcl``, setting
+  ``bank_fence_pattern``) was tried in run R12 and is left out: the global
+  placer counts about 1,230 um2 of the fence as fixed (GPL-0017) and
+  packed a fence sized at 0.55 to 0.95 (GPL-0302), and at 0.45 the
+  placement raised congestion along the fence's east edge and under the
+  pool, where global routing had not ended after 50 minutes.
+
 5.3 Pins
 --------
 
@@ -290,7 +311,9 @@ Every port but the clock is on the east edge on M4, counted from the
 south-east corner, which in the R0 copy is the corner nearest the centre
 of the die. Pins stand every third M4 track (0.144 um), with 20 tracks
 between interfaces, starting 1 um from the corner. The groups are listed
-from the corner northwards.
+from the corner northwards. A soft blockage 4 um deep along the pin span
+keeps the placer's cells back from the pins, since global routing
+overflowed by one to three tracks a cell 4 um inside the edge (R10).
 
 ========= ==================================================================== =====
 Group     Ports                                                                Pins
@@ -370,7 +393,12 @@ south        M5     0.288   ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`
 ============ ====== ======= =============================================================
 
 The west pins are on M6 over the western partitions, read from north to
-south as req0, req1, rst_n, clk, rsp0, rsp1.
+south as req0, req1, rst_n, clk, rsp0, rsp1. The pins are placed after the
+power grid, and a track whose pin would come within the M6 spacing of an
+M6 strap is skipped (``supply_spans_at_edge`` and ``place_port_row`` in
+``flow/lib/floorplan.tcl``). Placed without regard to the straps' 5.4 um
+pitch, 48 west pins shorted to them (R11). The north and south pins keep
+clear of the M5 straps in the same way.
 
 6.4 Power grid
 --------------
@@ -408,7 +436,9 @@ Setting                     Value
 =========================== =========================================================
 global placement            timing- and routability-driven, target density 0.60
 wire estimates              the platform's layer resistance and capacitance
-repair                      ``repair_design``, then ``repair_timing -setup``
+repair                      ``buffer_ports`` on every input and output but the
+                            clock, ``repair_tie_fanout`` (one tie cell a pin),
+                            ``repair_design``, then ``repair_timing -setup``
 detailed placement          ``detailed_placement``, ``optimize_mirroring``
 timing report               slow corner, worst 10 paths in ``3_place_paths.rpt``
 =========================== =========================================================
@@ -436,7 +466,9 @@ the clock pin feeds a trunk along the horizontal channel to a centre buffer,
 which drives a branch buffer level with each pair of partition clock pins
 and one tap buffer beside each pin. Each group of buffers is placed on free
 sites mirrored about the centre, so that the four taps arrive together.
-The H-tree's nets take a rule of double width and spacing on M6 and M7,
+The H-tree's nets take a rule of triple width and double spacing on M6
+and M7, since the deck bars widths that are an even multiple of the
+minimum there (M6.W.3 and M7.W.3; double width left six markers in R11),
 and the router keeps every clock net that drives no register on M6 and M7
 (``min_clock_layer``). The top's registers and memory clock gates move to
 a root buffer at the centre, whose tree the builder makes alone. Delay
@@ -453,9 +485,13 @@ Both levels share the remaining stages, listed below.
 Stage           Script                         Output            Contents
 =============== ============================== ================= ========================================
 global route    ``flow/lib/global_route.tcl``  ``5_1_grt.odb``   routing with the platform's 0.25
-                                                                 adjustment, no timing repair, up to
-                                                                 50 overflowing cells left to the
-                                                                 detailed router
+                                                                 adjustment; with no overflow,
+                                                                 ``repair_design``, setup and hold
+                                                                 repair (10 ps margin) on the
+                                                                 router's parasitics, each followed
+                                                                 by legalization and an incremental
+                                                                 route; up to 50 overflowing cells
+                                                                 left to the detailed router
 detailed route  ``flow/lib/detail_route.tcl``  ``5_2_route.odb`` up to 64 rounds, DRC report
 ECO             ``flow/lib/eco.tcl``           ``5_3_eco.odb``   extraction, setup and hold repair on
                                                                  extracted parasitics, new and resized
@@ -467,9 +503,13 @@ final           ``flow/lib/final.tcl``         ``6_final.*``     fill and decap 
 GDS             ``klayout`` in ``mk/flow.mk``  ``6_final.gds``   the DEF streamed with the cells' GDS
 =============== ============================== ================= ========================================
 
-Timing is repaired after the clock tree, not at global routing, since the
-partition's incremental reroute after repair did not end within 45 minutes
-(run R06). The ECO stage is out of the chain (``FINAL_SOURCE`` is
+Timing is repaired after the clock tree and again at global routing, on
+the router's parasitics, as the flow scripts' own global route stage does.
+Placement estimates had shown the partition of run R10 at -6.6 ps where
+extraction found -629.2 ps. In run R06 the partition's incremental reroute
+after such a repair did not end within 45 minutes, with the banks' memory
+nets still around the memory row; with any overflow left the stage
+repairs nothing, since the router's parasitics are then not available. The ECO stage is out of the chain (``FINAL_SOURCE`` is
 ``5_2_route``): on a top trial its detailed route took every net again over
 the wires still in the database (run R10), so no repair runs on the routed
 databases yet. The partition's timing views are
@@ -534,6 +574,16 @@ Target              Script                           What it holds              
                                                      52% within 1 point, plain channels at most
                                                      12 um
 =================== ================================ ============================================ ======================
+
+In shift mode the flat session reports 232 unconstrained endpoints in each
+partition copy (928 in all, run R11): the D pins of the waiter engine's
+walk registers (``u_waiters/g_walk[*].stored[*]``), whose only data is the
+pool's read data. The pool's clock gate is enabled by
+``enable & ~test_mode`` (``rtl/common/sram_waiter_pool.sv``), so with
+``test_mode`` at 1 the pool is never clocked and its outputs carry no
+arrival. With ``scan_en`` at 1 these flops capture ``SI``, whose paths are
+timed; their D pins capture nothing in shift, so no constraint is added.
+Sign-off's ``constrained`` check passes in shift mode at both levels.
 
 Insertion delay is judged on the midpoint of the early and late arrivals,
 which is the arrival without derates. The tap is measured at the first

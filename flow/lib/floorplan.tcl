@@ -125,12 +125,25 @@ proc ports_named {base} {
 
 # Places a list of ports along one edge of the die, every pitch um from
 # start. Vertical edges take a horizontal layer and horizontal edges a
-# vertical one. Returns the position after the last pin.
-proc place_port_row {names edge layer start pitch direction} {
+# vertical one. A position whose pin would come within the layer's spacing
+# of a blocked span ({low high} in um along the edge) is skipped. Returns
+# the position after the last pin.
+proc place_port_row {names edge layer start pitch direction {blocked {}}} {
   set die [[ord::get_db_block] getDieArea]
-  set width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set width [um [$tech_layer getWidth]]
+  set clearance [expr {$width / 2.0 + [um [$tech_layer getSpacing]]}]
   set position $start
   foreach name $names {
+    set free 0
+    while {!$free} {
+      set free 1
+      foreach span $blocked {
+        lassign $span low high
+        if {$position + $clearance > $low && $position - $clearance < $high} { set free 0 }
+      }
+      if {!$free} { set position [expr {$position + $direction * $pitch}] }
+    }
     switch $edge {
       east  { set location [list [um [$die xMax]] $position] }
       west  { set location [list [um [$die xMin]] $position] }
@@ -186,4 +199,65 @@ proc memory_logic_inputs {} {
     }
   }
   return $count
+}
+
+# ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+
+# Cell area, in um2, of the instances whose names match a pattern
+proc pattern_cell_area {pattern} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match $pattern [$inst getName]]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return [expr {$area / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
+}
+
+# An exclusive region, box in um, holding the instances whose names match
+# the pattern. The global placer keeps them inside it and every other cell
+# outside. Returns the number of instances fenced.
+proc fence_instances {name pattern box} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+    $group addInst $inst
+    incr count
+  }
+  if {!$count} { error "floorplan: no instance matches the fence pattern $pattern" }
+  return $count
+}
+
+# Spans, {low high} in um along the edge, of the supply wires on a layer
+# that reach an edge of the die
+proc supply_spans_at_edge {layer edge} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+        switch $edge {
+          west  { set touches [expr {[$box xMin] <= [$die xMin]}]; set span [list [$box yMin] [$box yMax]] }
+          east  { set touches [expr {[$box xMax] >= [$die xMax]}]; set span [list [$box yMin] [$box yMax]] }
+          south { set touches [expr {[$box yMin] <= [$die yMin]}]; set span [list [$box xMin] [$box xMax]] }
+          north { set touches [expr {[$box yMax] >= [$die yMax]}]; set span [list [$box xMin] [$box xMax]] }
+        }
+        if {$touches} { lappend spans [list [um [lindex $span 0]] [um [lindex $span 1]]] }
+      }
+    }
+  }
+  return [lsort -unique $spans]
 }

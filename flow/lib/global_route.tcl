@@ -21,9 +21,6 @@ flow_read_sdc $design_sdc
 # still overflowed after 60 rounds (run R06).
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 
-# Timing is repaired after detailed routing, on extracted parasitics. At
-# global routing the partition's repair added enough cells that the
-# incremental reroute did not end within 45 minutes (run R06).
 pin_access
 
 # A few overflowing cells are left to the detailed router, whose own
@@ -31,19 +28,75 @@ pin_access
 # with its memories on M5 tracks kept 26 cells of one track each at its
 # port edge after 60 rounds (run R10).
 set overflow_limit 50
-file delete $out_dir/5_1_grt_congestion.rpt
-global_route -congestion_iterations 60 -congestion_report_file $out_dir/5_1_grt_congestion.rpt \
-  -allow_congestion -verbose
-# The router writes the report only when cells overflow.
-set overflow 0
-if {[file exists $out_dir/5_1_grt_congestion.rpt]} {
-  set channel [open $out_dir/5_1_grt_congestion.rpt]
-  set overflow [regexp -all -line {^violation type} [read $channel]]
-  close $channel
+set congestion_reports {}
+foreach report {{} _design _timing} {
+  lappend congestion_reports $out_dir/5_1_grt_congestion$report.rpt
 }
-puts "global_route: $overflow overflowing cell(s)"
-if {$overflow > $overflow_limit} {
-  error "global_route: $overflow overflowing cells, more than $overflow_limit"
+file delete {*}$congestion_reports
+
+# Overflowing cells in a congestion report, which the router writes only
+# when some are left
+proc grt_overflow {report} {
+  global overflow_limit
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set overflow [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+  }
+  puts "global_route: $overflow overflowing cell(s) in [file tail $report]"
+  if {$overflow > $overflow_limit} {
+    error "global_route: $overflow overflowing cells, more than $overflow_limit"
+  }
+  return $overflow
+}
+
+global_route -congestion_iterations 60 -congestion_report_file [lindex $congestion_reports 0] \
+  -allow_congestion -verbose
+set overflow [grt_overflow [lindex $congestion_reports 0]]
+
+# ----------------------------------------------------------------------------
+# Repair on the router's parasitics
+# ----------------------------------------------------------------------------
+
+# Placement estimates take a straight line through a memory, so the
+# partition's nets around its memory row were seen at -6.6 ps before
+# routing and missed by 629 ps once extracted (run R10). With no cell
+# overflowing, the stage repairs slews, setup and hold on the router's
+# parasitics and routes the changed nets again, as the flow scripts' own
+# global route stage does, also with the few overflowing cells that the
+# stage allows. Where the router's parasitics are not available (EST-0005)
+# the stage repairs nothing and its report falls back to placement
+# estimates, and says so.
+proc grt_reroute {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  return [grt_overflow $report]
+}
+proc grt_parasitics {} {
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "global_route: no parasitics from the router ($message)"
+    return 0
+  }
+  return 1
+}
+
+set routed_parasitics [grt_parasitics]
+if {$routed_parasitics && $grt_repair} {
+  repair_design
+  grt_reroute [lindex $congestion_reports 1]
+  set routed_parasitics [grt_parasitics]
+}
+if {$routed_parasitics && $grt_repair} {
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $grt_hold_margin
+  grt_reroute [lindex $congestion_reports 2]
+  set routed_parasitics [grt_parasitics]
+}
+if {!$routed_parasitics} {
+  puts "global_route: no repair, and timing below on placement parasitics"
+  estimate_parasitics -placement
 }
 
 repair_antennas -iterations 5
@@ -54,14 +107,6 @@ global_connect
 # Checks
 # ----------------------------------------------------------------------------
 
-# With overflow left, the router's parasitics are not available (EST-0005),
-# so the stage's report falls back to placement estimates and says so.
-if {$overflow == 0} {
-  estimate_parasitics -global_routing
-} else {
-  puts "global_route: timing below on placement parasitics, since cells overflow"
-  estimate_parasitics -placement
-}
 flow_check_macros
 flow_check_supplies
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out_dir/5_1_grt_hold.rpt

@@ -208,6 +208,52 @@ proc flow_memory_clock_gates {} {
   return [lsort -unique $gates]
 }
 
+# Puts each memory's clock gate beside the clock pin that it drives, on the
+# memory's pin edge, for the detailed placer to legalize. The global placer
+# sees no wall in a memory: it put bank 3's read clock gate east of the
+# pool, about 100 um of gated clock wire from its pin (run R10). Returns
+# the number of gates moved.
+proc flow_place_memory_clock_gates {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  set gap [expr {round(0.5 * $dbu)}]
+  set moved 0
+  foreach gate [flow_memory_clock_gates] {
+    set pin ""
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} { set pin $load }
+      }
+    }
+    if {$pin eq ""} { error "flow: clock gate [$gate getName] drives no memory pin" }
+    set memory [[$pin getInst] getBBox]
+    set pin_box [$pin getBBox]
+    set master [$gate getMaster]
+    if {[$pin_box xMin] - [$memory xMin] < [$memory xMax] - [$pin_box xMax]} {
+      set x [expr {[$memory xMin] - $gap - [$master getWidth]}]
+    } else {
+      set x [expr {[$memory xMax] + $gap}]
+    }
+    set y [expr {([$pin_box yMin] + [$pin_box yMax] - [$master getHeight]) / 2}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
+
+# Removes every placement region and group. Fences guide the global placer
+# only; repair, tree and hold buffers join no group and may stand anywhere.
+proc flow_remove_fences {} {
+  set block [ord::get_db_block]
+  set removed [llength [$block getRegions]]
+  foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+  foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+  return $removed
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -19,6 +19,8 @@ flow_read_sdc $design_sdc
 set place_density 0.60
 
 global_placement -timing_driven -routability_driven -density $place_density
+puts "place: [flow_remove_fences] fence(s) removed after global placement"
+puts "place: [flow_place_memory_clock_gates] memory clock gate(s) beside their pins"
 write_db $out_dir/3_global_place_unstitched.odb
 
 # Timing-driven placement adds buffers of its own.

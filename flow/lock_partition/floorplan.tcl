@@ -135,6 +135,27 @@ create_blockage -soft -region [list $pool_east [expr {$core_top - $pool_height}]
   [expr {$pool_east + $pool_strip}] $core_top]
 
 # ----------------------------------------------------------------------------
+# Bank fence
+# ----------------------------------------------------------------------------
+
+# The global placer sees no wall in a memory: it put bank 3's pipeline east
+# of the pool, whose memory nets then ran round the memory row and missed
+# setup by 629 ps (run R10). The bank pipelines are fenced in a band under
+# the channel mouths, as wide as the four banks and sized to their cell
+# area at the fence's density. The fence guides global placement only.
+# An empty pattern leaves the fence out.
+if {$bank_fence_pattern ne ""} {
+  set fence_east   [expr {[lindex $channels end 1] + $bank_width}]
+  set fence_top    [expr {$core_top - $bank_height - $mouth_depth}]
+  set fence_height [expr {[pattern_cell_area $bank_fence_pattern] / $bank_fence_density / $fence_east}]
+  set fence_bottom [expr {$fence_top - $fence_height}]
+  set fenced [fence_instances bank_pipelines $bank_fence_pattern \
+    [list 0 $fence_bottom $fence_east $fence_top]]
+  puts [format "floorplan: %d bank pipeline cells fenced in x 0 to %.1f, y %.1f to %.1f um" \
+    $fenced $fence_east $fence_bottom $fence_top]
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
@@ -158,6 +179,11 @@ if {$pin_end > $pin_span} {
 set clock_y [expr {[snap [expr {$height / 2.0 - $track_offset}] $track_pitch] + $track_offset}]
 place_port_row [list $clock_port] east $pin_layer $clock_y $pitch 1
 check_ports_placed
+
+# The placer keeps logic out of a strip along the port span, where the
+# ports' nets fan in on M2 and M4. Global routing overflowed by one to
+# three tracks a cell 4 um inside the port edge (run R10).
+create_blockage -soft -region [list [expr {$width - $port_strip}] 0 $width [expr {$pin_end + 1.0}]]
 
 # ----------------------------------------------------------------------------
 # Taps

@@ -56,9 +56,20 @@ set height_step 2.160
 set bank_channel 12.0
 set macro_halo   1.0
 
+# Bank pipelines fenced under the channel mouths for global placement, at
+# this share of the fence's area; an empty pattern leaves the fence out.
+# The global placer counts about 1,230 um2 of the fence as fixed
+# (GPL-0017), so at 0.55 it saw 94% utilization and packed the fence at
+# 0.95 (GPL-0302). At 0.45 the placement raised congestion along the
+# fence's east edge and under the pool, and global routing had not ended
+# after 50 minutes (run R12), so the fence is left out.
+set bank_fence_pattern {}
+set bank_fence_density 0.45
+
 # Pins on the east edge within this distance of the south-east corner
 set pin_span   50.0
 set pin_layer  M4
+set port_strip 4.0
 
 # ----------------------------------------------------------------------------
 # Routing and grid
@@ -96,3 +107,12 @@ set clock_port    clk
 set pin_start     1.0
 set pin_tracks    3
 set group_tracks  20
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Repair of slews, setup and hold on the router's parasitics, and the hold
+# margin there, in ps
+set grt_repair      1
+set grt_hold_margin 10

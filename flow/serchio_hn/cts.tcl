@@ -299,18 +299,22 @@ foreach iterm [[$block findNet $clock_port] getITerms] {
 }
 puts "cts: $moved clock pins moved to $register_net"
 
-# The tree's nets get double width and spacing on M6 and M7.
+# The tree's nets get triple width and double spacing on M6 and M7. The
+# deck bars a width that is an even multiple of the minimum there
+# (M6.W.3, M7.W.3): at double width the run kept six such markers (R11).
 set tree_instances {}
 foreach group $groups {
   foreach member $group { lappend tree_instances [lindex $member 0] }
 }
 set tree_nets [lmap name $tree_instances {string cat $name _clk}]
 set widths {}
+set spacings {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  lappend widths [$layer getName] [expr {[$layer getName] in {M6 M7} ? "*2" : "*1"}]
+  lappend widths [$layer getName] [expr {[$layer getName] in {M6 M7} ? "*3" : "*1"}]
+  lappend spacings [$layer getName] [expr {[$layer getName] in {M6 M7} ? "*2" : "*1"}]
 }
-create_ndr -name htree -width $widths -spacing $widths
+create_ndr -name htree -width $widths -spacing $spacings
 foreach net $tree_nets {
   if {$net eq $register_net} continue
   assign_ndr -ndr htree -net $net

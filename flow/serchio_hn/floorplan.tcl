@@ -114,7 +114,10 @@ flow_check_macros
 
 # The horizontal channel carries only the clock trunk, so the placer keeps
 # logic out of it. Each route-table pin channel and its mouth are kept for
-# hold buffers.
+# hold buffers. The channel's blockages stay soft: the global placer puts
+# some ingress capture registers over the western copies, between the west
+# pins and the arm, and with hard blockages the detailed placer found no
+# site for them (DPL-0036, run R13); legalized, they stand in the channel.
 set channel_bottom [expr {$core_bottom + $partition_height}]
 set channel_top    $north_y
 create_blockage -soft -region [list 0 $channel_bottom $partition_width $channel_top]
@@ -131,29 +134,48 @@ foreach channel $route_channels {
 }
 
 # ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+source flow/$block/pdn.tcl
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
 # The clock sits at mid-height of the west edge, with the request ports and
-# reset above it and the response ports below, in the router's order.
+# reset above it and the response ports below, in the router's order. The
+# pins come after the grid, so that they keep clear of the supply straps on
+# their layer: placed without regard to them, 48 west pins shorted to the
+# M6 straps (run R11).
 set m6_pitch  0.064
 set m6_offset 0.016
 set pitch [expr {$pin_tracks * $m6_pitch}]
 set gap   [expr {$group_tracks * $m6_pitch}]
 set clock_y [expr {[snap [expr {$side / 2.0 - $m6_offset}] $m6_pitch] + $m6_offset}]
-place_port_row [list $clock_port] west $west_layer $clock_y $pitch 1
+set west_blocked [supply_spans_at_edge $west_layer west]
+puts "floorplan: [llength $west_blocked] $west_layer supply wires at the west edge"
+set clock_y [place_port_row [list $clock_port] west $west_layer $clock_y $pitch 1 $west_blocked]
+set clock_y [expr {$clock_y - $pitch}]
 
 set position [expr {$clock_y + $gap}]
 foreach group $west_north_groups {
   set names {}
   foreach base $group { lappend names {*}[ports_named $base] }
-  set position [expr {[place_port_row $names west $west_layer $position $pitch 1] - $pitch + $gap}]
+  set position [expr {[place_port_row $names west $west_layer $position $pitch 1 $west_blocked] - $pitch + $gap}]
 }
 set position [expr {$clock_y - $gap}]
 foreach group $west_south_groups {
   set names {}
   foreach base $group { lappend names {*}[ports_named $base] }
-  set position [expr {[place_port_row $names west $west_layer $position $pitch -1] + $pitch - $gap}]
+  set position [expr {[place_port_row $names west $west_layer $position $pitch -1 $west_blocked] + $pitch - $gap}]
 }
 
 # AHB-Lite on the north edge and the test ports on the south edge, both
@@ -166,22 +188,9 @@ foreach {edge bases} [list north $north_ports south $south_ports] {
   foreach base $bases { lappend names {*}[ports_named $base] }
   set start [expr {$arm_centre - [llength $names] * $edge_pitch / 2.0}]
   set start [expr {[snap [expr {$start - $m5_offset}] $m5_pitch] + $m5_offset}]
-  place_port_row $names $edge $edge_layer $start $edge_pitch 1
+  place_port_row $names $edge $edge_layer $start $edge_pitch 1 [supply_spans_at_edge $edge_layer $edge]
 }
 check_ports_placed
-
-# ----------------------------------------------------------------------------
-# Taps
-# ----------------------------------------------------------------------------
-
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# ----------------------------------------------------------------------------
-# Power grid
-# ----------------------------------------------------------------------------
-
-source flow/$block/pdn.tcl
 
 flow_check_supplies
 flow_report_stage 2_floorplan 0

@@ -96,3 +96,12 @@ set scan_out_ports  {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
 set scan_enable     scan_en
 set scan_exclude    {*reset_synchronizer*}
 set scan_band       5.4
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Repair of slews, setup and hold on the router's parasitics, and the hold
+# margin there, in ps
+set grt_repair      1
+set grt_hold_margin 10
