@@ -39,9 +39,6 @@ Routing
 =======
 
 Global routing ended with no overflow and +1.2 ps worst setup slack on
-global-route parasitics. Detailed routing ran with the route tables' pins
-on M4 and M5 tracks and the new M5 pair offset (R10).
-Global routing ended with no overflow and +1.2 ps worst setup slack on
 global-route parasitics. Detailed routing, with the route tables' pins on
 M4 and M5 tracks and the new M5 pair offset (R10), left no marker after 23
 rounds (22 minutes on 8 threads):

@@ -61,11 +61,10 @@ set overflow [grt_overflow [lindex $congestion_reports 0]]
 
 # Placement estimates take a straight line through a memory, so the
 # partition's nets around its memory row were seen at -6.6 ps before
-# routing and missed by 629 ps once extracted (run R10). With no cell
-# overflowing, the stage repairs slews, setup and hold on the router's
-# parasitics and routes the changed nets again, as the flow scripts' own
-# global route stage does, also with the few overflowing cells that the
-# stage allows. Where the router's parasitics are not available (EST-0005)
+# routing and missed by 629 ps once extracted (run R10). The stage repairs
+# slews and setup on the router's parasitics and routes the changed nets
+# again, as the flow scripts' own global route stage does, also with the
+# few overflowing cells that the stage allows. Where the router's parasitics are not available (EST-0005)
 # the stage repairs nothing and its report falls back to placement
 # estimates, and says so.
 proc grt_reroute {report} {
@@ -88,9 +87,22 @@ if {$routed_parasitics && $grt_repair} {
   grt_reroute [lindex $congestion_reports 1]
   set routed_parasitics [grt_parasitics]
 }
-if {$routed_parasitics && $grt_repair} {
+# Setup repair sees its own changed nets only as estimates, so a second
+# round follows the reroute: in run R12 the first ended at -0.1 ps, and
+# the rerouted database read -105.5 ps.
+foreach round {1 2} {
+  if {!$routed_parasitics || !$grt_repair} break
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $grt_hold_margin
+  grt_reroute [lindex $congestion_reports 2]
+  set routed_parasitics [grt_parasitics]
+}
+
+# Hold is repaired here without margin, which the clock tree stage already
+# gave. With a 10 ps margin the partition's repair took an hour over 1,943
+# endpoints and inserted 8 buffers, which took the worst slack from
+# -39.2 to -3.8 ps (R12).
+if {$routed_parasitics && $grt_repair} {
+  repair_timing -hold -hold_margin 0
   grt_reroute [lindex $congestion_reports 2]
   set routed_parasitics [grt_parasitics]
 }
