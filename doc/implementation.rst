@@ -485,9 +485,9 @@ Both levels share the remaining stages, listed below.
 Stage           Script                         Output            Contents
 =============== ============================== ================= ========================================
 global route    ``flow/lib/global_route.tcl``  ``5_1_grt.odb``   routing with the platform's 0.25
-                                                                 adjustment; with no overflow,
-                                                                 ``repair_design``, setup and hold
-                                                                 repair (10 ps margin) on the
+                                                                 adjustment; ``repair_design``, two
+                                                                 rounds of setup repair and hold
+                                                                 repair without margin on the
                                                                  router's parasitics, each followed
                                                                  by legalization and an incremental
                                                                  route; up to 50 overflowing cells
@@ -505,6 +505,12 @@ GDS             ``klayout`` in ``mk/flow.mk``  ``6_final.gds``   the DEF streame
 
 Timing is repaired after the clock tree and again at global routing, on
 the router's parasitics, as the flow scripts' own global route stage does.
+Setup repair there sees its changed nets only as estimates, so a second
+round follows the reroute (in run R12 the first ended at -0.1 ps and the
+rerouted database read -105.5 ps). Hold repair there runs without margin,
+since with 10 ps it ran an hour over 1,943 endpoints (R12). A hold
+margin of 20 ps at the clock tree stage, tried for the same skew, left
+7,713 of about 17,900 endpoints to repair there and was dropped.
 Placement estimates had shown the partition of run R10 at -6.6 ps where
 extraction found -629.2 ps. In run R06 the partition's incremental reroute
 after such a repair did not end within 45 minutes, with the banks' memory

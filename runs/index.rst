@@ -27,7 +27,7 @@ R08   lock_partition detailed route   8      -225.9     -45,409.0    --      1  
 R09   serchio_hn     detailed route   8      -11.2      -121.2       --      0          168    3,618        r09_top_htree_routing.rst
 R10   lock_partition final (GDS)      8      -629.2     -184,616.9   -92.0   10         0      8,879        r10_memory_pin_tracks.rst
 R11   serchio_hn     final (GDS)      8      +1.4       0            -18.9   0          0      3,439        r11_top_on_routed_partition.rst
-R12   lock_partition global route     8      -0.1       -0.1         -39.2   0          --     9,003        r12_partition_wall_and_route_repair.rst
+R12   lock_partition global route     8      -105.5     -20,506.8    -3.9    0          --     9,164        r12_partition_wall_and_route_repair.rst
 R13   serchio_hn     detailed route   8      +2.8       0            +19.9   0          0      3,690        r13_top_pins_ports_ties.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
@@ -38,7 +38,6 @@ slacks come from the whole sign-off run of the partition on extracted
 parasitics (setup at SS, hold at FF), its DRC count from the detailed
 router, and its area from the same run. R11's come from the top's whole
 sign-off run in the same way, on the routed partition's views. R12's
-slacks are on the global router's parasitics after setup repair there,
-its hold figure the fast-corner slack before hold repair, and its area
-that of the clock tree stage. R13's come from global routing after
+figures are the global route stage's own, on the router's parasitics
+after repair (hold at the fast corner). R13's come from global routing after
 repair, on R10's partition views; its DRC count is the detailed router's.

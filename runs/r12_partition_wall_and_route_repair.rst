@@ -105,3 +105,26 @@ On them the worst setup slack was -259.6 ps over 433 endpoints (R10's
 placement estimate at the same stage: -6.6 ps), the first time the flow
 saw the wall before extraction. ``repair_design`` fixed 4 slews; setup
 and hold repair followed.
+
+Setup repair took the worst slack from -259.6 to -0.1 ps (381 cells
+resized, 45 buffers inserted, 10 removed). Hold repair with a 10 ps
+margin then ran for an hour over 1,943 endpoints below the margin and
+inserted 8 buffers, which took the worst hold slack from -39.2 to -3.8 ps
+(``u_waiters/g_walk[4].stored[23]`` SI, a scan shift path) and ended with
+RSZ-0064. After the last incremental route the stage read:
+
+::
+
+    5_1_grt  cells 65090  cell_area 9163.9  utilization 55.5%  wns -105.5  tns -20506.8
+
+    g_bank[3].u_pipeline/u_bank.u_macro/rclk       366.9  (capture 295.6)
+    g_bank[3].u_pipeline/_4266_/Y  OAI21x1_ASAP7_75t_SL   24.8 fF, slew 190.5 ps
+    u_waiters/free_map[172]/D                      1518.4  slack -105.5
+
+Setup repair had judged its own changed nets on estimates, and the
+rerouted database lost 105 ps. Bank 3's read clock still arrives 71 ps
+after the capturing registers, and its logic east of the pool still
+drives long nets. The flow now runs two rounds of setup repair with a
+reroute after each, repairs hold at global routing without margin, and
+gives the clock tree stage's hold repair 20 ps of margin in place of 5
+(commit beadf3e). These come into run R14.

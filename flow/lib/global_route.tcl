@@ -97,10 +97,11 @@ foreach round {1 2} {
   set routed_parasitics [grt_parasitics]
 }
 
-# Hold is repaired here without margin, which the clock tree stage already
-# gave. With a 10 ps margin the partition's repair took an hour over 1,943
+# Hold is repaired here without margin, since the clock tree stage gave
+# one. With a 10 ps margin the partition's repair took an hour over 1,943
 # endpoints and inserted 8 buffers, which took the worst slack from
-# -39.2 to -3.8 ps (R12).
+# -39.2 to -3.8 ps (R12). A 20 ps margin at the clock tree stage left
+# 7,713 endpoints to repair there, and was dropped.
 if {$routed_parasitics && $grt_repair} {
   repair_timing -hold -hold_margin 0
   grt_reroute [lindex $congestion_reports 2]

@@ -47,10 +47,7 @@ flow_read_sdc $design_sdc
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-# The margin covers the skew that routed clock nets add: with 5 ps here,
-# hold read down to -39.2 ps on the global router's parasitics (run R12).
-set cts_hold_margin 20
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin 5
 global_connect
 
 detailed_placement
