@@ -505,9 +505,8 @@ GDS             ``klayout`` in ``mk/flow.mk``  ``6_final.gds``   the DEF streame
 
 Timing is repaired after the clock tree and again at global routing, on
 the router's parasitics, as the flow scripts' own global route stage does.
-Setup repair there sees its changed nets only as estimates, so a second
-round follows the reroute (in run R12 the first ended at -0.1 ps and the
-rerouted database read -105.5 ps). Hold repair there runs without margin,
+Setup repair there judges its changed nets on estimates, so a second
+round follows the reroute (in run R14 it found nothing left to repair). Hold repair there runs without margin,
 since with 10 ps it ran an hour over 1,943 endpoints (R12). A hold
 margin of 20 ps at the clock tree stage, tried for the same skew, left
 7,713 of about 17,900 endpoints to repair there and was dropped.
@@ -516,9 +515,21 @@ extraction found -629.2 ps. In run R06 the partition's incremental reroute
 after such a repair did not end within 45 minutes, with the banks' memory
 nets still around the memory row; with any overflow left the stage
 repairs nothing, since the router's parasitics are then not available. The ECO stage is out of the chain (``FINAL_SOURCE`` is
-``5_2_route``): on a top trial its detailed route took every net again over
-the wires still in the database (run R10), so no repair runs on the routed
-databases yet. The partition's timing views are
+``5_2_route``). Its first trial took every net again over the wires still
+in the database (run R10). Two causes were found on the top of run R11:
+extraction re-encodes every wire of the database it reads and drops the
+router's patch shapes (39,179 there), so the stage now extracts in a
+session of its own and reads the SPEF; and with incremental global
+routing active, the repair's own legalizer visited every cell and the
+router dropped the wires of 19,001 nets for 95 hold buffers, so placed
+cells now stay locked through the repair and only nets on changed pins
+lose their wires (190 nets). On that database the stage repaired hold
+from -18.2 to +5.0 ps at the fast corner with 95 buffers, and its detailed
+route kept 896 markers after its first pass (14.7 minutes on 3 threads)
+and 457 after the second, then stopped on DRT-0206 ("pin not visited")
+at 12 west-edge port nets. The router's own check also finds 250 markers
+on R11's routed database read afresh, against 0 at the end of its route.
+The stage stays out of the chain until it ends with no marker. The partition's timing views are
 written from its final database and SPEF, one session per corner (slow, typical, fast), without port drivers
 and without derates, since the top applies both to the whole path.
 

@@ -179,8 +179,9 @@ MACRO_LEFS      := $(foreach master,fakeregfile_128x64 fakeram7_256x32 fakeram_2
 
 # $(1) build folder, $(2) block, $(3) hardened blocks' LEFs, $(4) their GDS
 # The final stage reads the detailed route. The ECO stage stays available
-# (make eco-partition, eco-top) but is out of the chain: on a top trial its
-# detailed route took every net again over the old wires (run R10).
+# (make eco-partition, eco-top) but is out of the chain: on R11's routed top
+# its detailed route kept 457 markers after two rounds and stopped on
+# DRT-0206 at west-edge port nets.
 FINAL_SOURCE ?= 5_2_route
 
 define route_stages

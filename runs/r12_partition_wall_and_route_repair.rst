@@ -121,10 +121,11 @@ RSZ-0064. After the last incremental route the stage read:
     g_bank[3].u_pipeline/_4266_/Y  OAI21x1_ASAP7_75t_SL   24.8 fF, slew 190.5 ps
     u_waiters/free_map[172]/D                      1518.4  slack -105.5
 
-Setup repair had judged its own changed nets on estimates, and the
-rerouted database lost 105 ps. Bank 3's read clock still arrives 71 ps
-after the capturing registers, and its logic east of the pool still
-drives long nets. The flow now runs two rounds of setup repair with a
-reroute after each, repairs hold at global routing without margin, and
-gives the clock tree stage's hold repair 20 ps of margin in place of 5
-(commit beadf3e). These come into run R14.
+The 105 ps were lost between the end of setup repair and the final
+estimate, across the hour of hold repair and its reroute. Bank 3's read
+clock still arrives 71 ps after the capturing registers, and its logic
+east of the pool still drives long nets. The flow now runs two rounds of
+setup repair with a reroute after each, then hold repair without margin
+(commits beadf3e and 4469698). In run R14, with the same placement, the
+second setup round found nothing to repair after the first reroute, and
+hold repair without margin took 197 buffers; the stage ended at 0.0 ps.

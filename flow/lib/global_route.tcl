@@ -87,9 +87,9 @@ if {$routed_parasitics && $grt_repair} {
   grt_reroute [lindex $congestion_reports 1]
   set routed_parasitics [grt_parasitics]
 }
-# Setup repair sees its own changed nets only as estimates, so a second
-# round follows the reroute: in run R12 the first ended at -0.1 ps, and
-# the rerouted database read -105.5 ps.
+# Setup repair judges its changed nets on estimates, so a second round
+# follows the reroute. In run R12 the first round ended at -0.1 ps, and the
+# database read -105.5 ps after the hold repair below and its reroute.
 foreach round {1 2} {
   if {!$routed_parasitics || !$grt_repair} break
   repair_timing -setup -repair_tns 100
