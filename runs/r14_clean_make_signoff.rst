@@ -54,3 +54,60 @@ endpoints from -259.6 ps, the second found none after the reroute, and
 hold repair without margin inserted 197 buffers for 128 endpoints. The
 stage ended at 0.0 ps setup at SS and -0.5 ps hold at FF on the router's
 parasitics, with no overflow after each incremental route.
+
+Detailed routing left no marker after 14 rounds, in 82 minutes on 12
+threads (R10: 9 rounds, 79 minutes on 8):
+
+=========== =========== =========== =========== =========== ===========
+Round       Markers     Round       Markers     Round       Markers
+=========== =========== =========== =========== =========== ===========
+0           24,264      5           113         10          6
+1           4,842       6           60          11          4
+2           3,944       7           55          12          4
+3           435         8           55          13          0
+4           151         9           6
+=========== =========== =========== =========== =========== ===========
+
+The final stage (fill, DEF, netlist, SPEF and GDS) reported -27.4 ps
+setup at SS (TNS -64.2 ps) and -3.8 ps hold at FF on extracted
+parasitics, against -629.2 and -92.0 ps in R10. The worst setup path now
+runs from bank 3's forward-hit register to its memory's write data, where
+a NOR2x1 drives 24 fF at 384 ps slew into the channel:
+
+::
+
+    g_bank[3].u_pipeline/forward_hit/QN                 446.5
+    g_bank[3].u_pipeline/_5563_/Y  NOR2x1_ASAP7_75t_R   24.0 fF, slew 383.5 ps   1188.7
+    g_bank[3].u_pipeline/_5565_/Y  NOR2x1_ASAP7_75t_R    8.4 fF                  1414.8
+    g_bank[3].u_pipeline/u_bank.u_macro/wdata_in[42]                             1420.3  slack -27.4
+
+The partition's whole sign-off run (``signoff run`` with ``--record``, 6
+jobs, 21 minutes) ends in SIGNOFF OPEN: 23 checks pass, among them DRC,
+LVS, routing, IR drop (0.182% on VDD, 0.163% on VSS), equivalence, rtl,
+gate-level simulation, crossings, power and the function checks, and
+slack, clocks and electrical are open:
+
+========================= ===================== =====================
+Figure                    R10                   R14
+========================= ===================== =====================
+setup, SS                 -629.2 ps (610)       -27.4 ps (10)
+hold, FF                  -92.0 ps (164)        -3.8 ps (25)
+slews over 0.32 ns, SS    328 pins, to 1.415    103 pins, to 0.423
+clock pins over 60 ps, TT 8 (65.7 ps)           32 (72.8 ps)
+cell area                 8,879.4 um2           8,941.7 um2
+wire length               462,629 um            457,574 um
+========================= ===================== =====================
+
+The lock check was not applicable, since the clone stands outside the
+folder that holds the locked limits, and the record check only wrote its
+figures, which are now in ``runs/signoff.csv``.
+
+Top and own checks
+==================
+
+The top's flow started on the new partition's views at 07:01 and was in
+its detailed route when this record was written: global routing ended
+with no overflow, +18.4 ps setup after repair, and 9 hold buffers. The
+top's whole sign-off run, the project's own checks and the end of
+``make signoff`` did not run in this session.
+

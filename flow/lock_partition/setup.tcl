@@ -112,7 +112,5 @@ set group_tracks  20
 # Global routing
 # ----------------------------------------------------------------------------
 
-# Repair of slews, setup and hold on the router's parasitics, and the hold
-# margin there, in ps
-set grt_repair      1
-set grt_hold_margin 10
+# Repair of slews, setup and hold on the router's parasitics
+set grt_repair 1

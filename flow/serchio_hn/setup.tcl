@@ -101,7 +101,5 @@ set scan_band       5.4
 # Global routing
 # ----------------------------------------------------------------------------
 
-# Repair of slews, setup and hold on the router's parasitics, and the hold
-# margin there, in ps
-set grt_repair      1
-set grt_hold_margin 10
+# Repair of slews, setup and hold on the router's parasitics
+set grt_repair 1

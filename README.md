@@ -11,24 +11,33 @@ a top level, `serchio_hn`, with four copies of the hardened partition
 `lock_partition`.
 
 The design is **not signed off**. The RTL is frozen at commit 7abdb24.
-Both levels are routed, with no marker left by the detailed router, and
-have their GDS: the partition in run R10 (flow at commit 8fbaa5a, final
-stage at 616fc36) and the top on the routed partition's views in run R11
-(same flow). The first whole sign-off run of each level ended in SIGNOFF FAIL. After
-the configuration listed what those runs found in synthesis and in the
-interface (retimed window bits, constant and unread ports, the reset
-bypass in shift mode), a second whole run of the partition, at commit
-cbc5f3f, ends in SIGNOFF OPEN: 25 checks pass, among them DRC, LVS, IR
-drop, equivalence, rtl, gate-level simulation, record and the function
-checks, and slack, clocks and electrical are open in `signoff/pending`.
-Timing misses by 629 ps at the slow corner and 92 ps of hold at the fast
-corner, because each bank's pipeline was placed 40 to 60 um from its
-memory's pins (R10). A second whole run of the top at the same commit ends in SIGNOFF OPEN:
-23 checks pass, among them structure, crossings, equivalence, rtl, IR drop
-(0.77%) and record, and routing, drc, lvs, slack, clocks, electrical and
-levels are open. Its setup holds (+1.4 ps); the misses are hold (-33 ps),
-48 west-edge pins shorted to the M6 supply straps (routing, LVS and DRC),
-six M6 widths on the H-tree, and the partition's run (levels) (R11).
+
+The latest signed-off figures of both levels still come from runs R10 and
+R11 (flow at commit 616fc36): both levels routed with no marker left by
+the detailed router and streamed to GDS, and their second whole sign-off
+runs, at commit cbc5f3f, end in SIGNOFF OPEN (25 checks pass at the
+partition, 23 at the top). The partition missed setup by 629.2 ps at the
+slow corner and hold by 92.0 ps at the fast corner, because the placer
+took its nets straight through the memory row, which no horizontal layer
+crosses, and put bank 3's pipeline and read clock gate east of the pool.
+The top held setup (+1.4 ps) and missed hold (-32.8 ps); 48 west-edge pins
+shorted to the M6 supply straps.
+
+The flow has since changed (runs R12 to R14): each memory's clock gate is
+placed beside its clock pin, a soft blockage keeps cells back from the
+partition's port edge, global routing repairs slews, setup and hold on
+its own parasitics, and at the top the west pins keep clear of the M6
+straps, the H-tree takes triple width, every port gets a buffer and every
+tie cell one load. `make signoff` has run from a clean checkout (R14,
+flow at commit 4469698). It rebuilt the partition to GDS, with no marker
+left by the detailed router, and its whole sign-off run ends in SIGNOFF
+OPEN: setup -27.4 ps at SS on 10 endpoints (from -629.2 ps in R10), hold
+-3.8 ps at FF on 25 endpoints (from -92.0 ps), slews to 0.423 ns on 103
+pins and 32 register clock pins at up to 72.8 ps slew at TT; DRC, LVS,
+IR drop, routing, equivalence, gate-level simulation and the function
+checks pass. The run was still routing the top, on the new partition's
+views, when this commit was made, so the top's figures and the project's
+own checks (flat timing, clock report, targets) remain those of R11.
 
 ![Placed top level: four partition copies around the central arm, route tables at its ends](doc/pictures/serchio_hn_placed.png)
 
@@ -39,7 +48,7 @@ The placed partition is in `doc/pictures/lock_partition_placed.png`.
 
 ![Routed partition: lock banks and pool along the north edge, units highlighted](doc/pictures/lock_partition_routed.png)
 
-The routed partition of run R10 (made by `make picture-partition-routed`):
+The routed partition of run R14 (made by `make picture-partition-routed`):
 the four lock banks and the waiter pool in one row along the north edge,
 the ports on the east edge, and the units in their highlight colours, with
 signal and clock wiring.
@@ -59,7 +68,7 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -629.2 ps at SS on extracted parasitics (610 endpoints miss); top +1.4 ps on the partition's views; flat -626.7 ps at SS | R10 and R11 sign-off runs at 616fc36, flat timing R11 |
+| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -27.4 ps at SS on extracted parasitics (10 endpoints miss; -629.2 ps in R10); top +1.4 ps on R10's partition views; flat -626.7 ps at SS with R10's partition | partition: R14 sign-off run at 4469698; top: R11 at 616fc36; flat timing R11 |
 | scan shift | 100 MHz | flat setup +3,425.6 ps at SS; hold -54.6 ps (SS) and -48.4 ps (FF) inside the partition's walk registers | flat timing R11 |
 | uncertainty | 35 ps setup, 10 ps hold | in every mode's SDC | early sign-off, bd70902 |
 | request and response budgets | 470 ps outside | constrained at the mean clock arrival (rst_n from the ideal edge) | early sign-off, bd70902 |
@@ -68,17 +77,17 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 | insertion delay | at most 595 ps | 524.6 ps to the latest sink of either level, slow corner, final views | clock report R11 |
 | skew | at most 100 ps | 136.1 ps over 39,309 sinks of both levels (miss), the latest being bank 3's read clock pins and the ingress capture registers | clock report R11 |
 | tap spread | at most 20 ps | 0.5 ps | clock report R11 |
-| hold | met at FF | partition -92.0 ps at FF in func (164 endpoints), -48.4 ps in shift; top -18.9 ps at FF; flat -91.1 ps at FF; no ECO ran | R10 and R11 sign-off runs, flat timing R11 |
+| hold | met at FF | partition -3.8 ps at FF in both modes (25 endpoints; -92.0 ps in R10); top -18.9 ps at FF; flat -91.1 ps at FF with R10's partition; no ECO ran | R14 (partition) and R11 (top) sign-off runs, flat timing R11 |
 | hold buffers | under 10% of cell area | 3.20% of the partition's cell area (3,892 buffers), 1.65% of the top's (777) | make check-targets, R10 and R11 |
 | SLVT share | at most 28% of cells | 18.45% of the partition's cells, 16.16% of the top's | make check-targets, R10 and R11 |
-| partition utilization | 52% | 54.41% of the core (miss) | make check-targets, R10 |
+| partition utilization | 52% | 54.7% after global routing (flow report, R14); 54.41% by make check-targets (R10) (miss) | R14, R10 |
 | plain channels | at most 12 um | 11.88 um horizontal channel | make check-targets, R11 |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.242% (VSS) and 0.237% (VDD) with ideal supplies at its M5 pins; top 0.771% (VSS) and 0.768% (VDD) over its M9 pins | R10 and R11 whole sign-off runs |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.182% (VDD) and 0.163% (VSS) with ideal supplies at its M5 pins; top 0.771% (VSS) and 0.768% (VDD) over its M9 pins | R14 (partition) and R11 (top) whole sign-off runs |
 | two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, d997161 |
 | two requests per cycle, one hot word | 2.0 | 2.000 (hot_word_rate) | bench workload, d997161 |
 | uncontended acquire latency | at most 12 cycles | 11 | bench workload, d997161 |
 | rates at WINDOW_DEPTH 16 and 24 | 2.0 | 2.000 and 2.000 at both | make bench-depths, d997161 |
-| size | about 106,000 cells, 24 SRAMs | 272,612 placed cells (4 x 62,285 + 23,472, fill aside), 24 SRAMs | sign-off runs R10, R11 |
+| size | about 106,000 cells, 24 SRAMs | 272,612 placed cells (4 x 62,285 + 23,472, fill aside), 24 SRAMs; R14's partition 52,441 cells with buffers and ties aside | sign-off runs R10, R11, R14 |
 | die | square, from 52% partition utilization | 310.5 x 310.5 um (96,410 um2), partitions 129.168 x 149.040 um | specification, section 7 |
 
 ## Status
@@ -89,28 +98,28 @@ Closed:
 - Murphi models of the lock protocol and the partition pipeline; `make model` passes and finds each of the plan's three known faults in its plan variant.
 - Full RTL of both levels at `WINDOW_DEPTH` 8, the accepted depth nearest the planned size, frozen at 7abdb24 (specification, section 13).
 - Self-checking testbench with twelve runs (19 to 23 s together); every run passes on the RTL, and sign-off's bench, mutants and coverage checks pass at both levels (top 26 of 30 mutants, 100% of lines and branches at both levels).
-- Constraints of both modes; sign-off's early run passes lock, sdc, constrained and exceptions at both levels.
+- Constraints of both modes; sign-off's early run passes lock, sdc, constrained and exceptions at both levels (partition again on R14's placement).
 - Scan swapped and stitched by location (4 chains per partition, 4 at the top, 20 chain ports); the gate-level shift simulation passes on every chain of the placed netlists, and no control output is unknown after reset.
 - The top's scripted H-tree on M6 and M7, with the four taps within 0.4 ps of each other at placement.
 - Memory placement on the routing tracks at both levels (pin edges on M5 tracks, pin stubs on M4 tracks), checked by the floorplan check (R08, R10).
-- The routed partition with its GDS (R10); its whole sign-off run passes DRC, LVS, IR drop (0.24%), equivalence, gate-level simulation, crossings, power and every function check, and `runs/signoff.csv` holds its recorded figures.
-- The top routed on the routed partition's views with its GDS (R11), the hand-off views (`make views`: GDS, LEF, Liberty of three corners each from its own session, netlists, SPEF, SDC, clock report), flat timing of both levels in both modes at three corners, and the clock report (tap spread 0.5 ps, insertion 524.6 ps).
+- Both levels routed and streamed to GDS (R10, R11), with their whole sign-off runs, the hand-off views (`make views`), flat timing of both levels in both modes at three corners, and the clock report (tap spread 0.5 ps, insertion 524.6 ps).
+- The memory row's wall found and answered in the flow (R12): memory clock gates beside their pins, and repair at global routing on the router's parasitics, which took the partition from -259.6 ps to 0.0 ps there (R14) where R10's placement estimates had read -6.6 ps.
+- Top pins clear of the M6 straps (0 of 362 west pins within spacing of a strap, against 52 in R11's floorplan), the H-tree at triple width, port buffers and tie fanout repair; the top trial routed with no marker (R13).
+- Shift mode: the 232 endpoints per partition copy that flat timing reports unconstrained are the walk registers' D pins, fed only by the pool, whose clock test mode holds off; with `scan_en` at 1 they capture `SI`, which is timed (`doc/implementation.rst`, section 9).
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Partition timing (R10): setup -629.2 ps at SS and hold -92.0 ps at FF on extracted parasitics, slews up to 1.4 ns on 328 pins, and 8 register clock pins at 65.7 ps slew at TT. Each bank's pipeline lies 40 to 60 um from its memory's pin channel, so its memory nets and its read clock run around the memory row. Keeping the memory-side logic near each channel mouth is the next step.
-- Top (R11): 48 west-edge M6 pins short to the M6 supply straps (pins placed without regard to the strap pitch); hold -32.8 ps at SS and -18.9 ps at FF; one TIELO cell drives 159 pins (4.53 ns slew, no tie fanout repair in the flow); 58 ports without a buffer; port skew 83.4 ps on the ingress capture registers against 58.8 ps.
-- The ECO stage (`flow/lib/eco.tcl`) is out of the chain: on a top trial its detailed route took every net again over the old wires (R10), so hold was not repaired on the routed databases.
-- scan_out[0] to scan_out[2] of the partition leave their chains' last flops without a port buffer.
+- Partition timing (R14): setup -27.4 ps at SS on bank 3's write data, whose logic still stands east of the pool; hold -3.8 ps at FF on scan shift paths; slews to 0.423 ns on 103 pins; 32 clock pins of the window's slot registers at up to 72.8 ps slew at TT. No ECO ran.
+- Top (R11): hold -32.8 ps at SS and -18.9 ps at FF, 48 west-edge M6 pins shorted to the M6 straps, one tie cell with 159 loads and 58 ports without a buffer, port skew 83.4 ps on the ingress capture registers. The pins, tie cells and port buffers are fixed in the flow (R13) but not yet signed off: the top of R14 was still being routed.
+- `make signoff` from a clean checkout (R14) reached the top's detailed route; its whole top run and the own checks did not run this time.
+- The ECO stage (`flow/lib/eco.tcl`) is out of the chain. On R11's routed top it now keeps the unchanged wires and repaired hold from -18.2 to +5.0 ps at the fast corner with 95 buffers, but its detailed route kept 457 markers after two rounds and stopped on DRT-0206 at 12 west-edge port nets.
 - Clock skew over all sinks of both levels: 136.1 ps on the final views (R11), against 100 ps.
-- The partition's rtl check failed in its first whole run on 8 window slot bits that synthesis ties to 1 (no reset, written only with 1). With them listed under `[[retimed]]` it passes in the second whole run, with 1,683 of 27,007 compare points resting on 20,000 random cycles instead of a proof.
-- The top's structure and crossings checks failed on two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode, which the configuration had not listed. They are now listed with their reasons, and both checks pass in the second whole run.
+- Partition utilization: 54.7% at global routing in R14 (54.41% in R10) against 52%; the outline's allowance for repair and hold buffers is too small.
+- The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
+- The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
 - The top's whole run cannot pass `levels` while the partition's run fails.
-- Partition utilization: 54.41% against 52% (R10); the outline's hold allowance is too small.
-- Shift mode: flat timing reports 232 unconstrained endpoints in each partition copy, the walk registers loaded from the pool's read data, whose clock is held off in test mode. They have no constraint or written reason yet. Sign-off's constrained check passes in shift mode at both levels.
 - Size: the partition is 2.7 times its planned 23,000 cells at the smallest accepted window depth, and the die is 310.5 um instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
-- `make signoff` has not been run from a clean checkout.
 
 ## Using the repository
 
