@@ -37,7 +37,10 @@ pins and 32 register clock pins at up to 72.8 ps slew at TT; DRC, LVS,
 IR drop, routing, equivalence, gate-level simulation and the function
 checks pass. The run was still routing the top, on the new partition's
 views, when this commit was made, so the top's figures and the project's
-own checks (flat timing, clock report, targets) remain those of R11.
+own checks (flat timing, clock report, targets) remain those of R11. Commits after 4469698
+change comments, documents and the ECO stage (out of the chain), and drop
+an unused setting from both levels' `setup.tcl`, which makes a build in
+an existing folder run again from synthesis.
 
 ![Placed top level: four partition copies around the central arm, route tables at its ends](doc/pictures/serchio_hn_placed.png)
 
