@@ -105,9 +105,15 @@ figures, which are now in ``runs/signoff.csv``.
 Top and own checks
 ==================
 
-The top's flow started on the new partition's views at 07:01 and was in
-its detailed route when this record was written: global routing ended
-with no overflow, +18.4 ps setup after repair, and 9 hold buffers. The
-top's whole sign-off run, the project's own checks and the end of
-``make signoff`` did not run in this session.
+The top's flow started on the new partition's views at 07:01 (global
+routing with no overflow, +18.4 ps after repair, 9 hold buffers).
+Detailed routing left no marker after 19 rounds in 18 minutes (7,585
+markers in round 0, 788, 524, 44, then 10 from round 8 to 17), and the
+final stage reported +31.2 ps setup at SS and +16.8 ps hold at FF on
+extracted parasitics (R11: +1.4 and -32.7 ps). The views' clock report at
+the slow corner read 376.9 to 453.6 ps of insertion (at most 595), 76.7 ps
+of skew (at most 100; 136.1 ps in R11) and 0.8 ps of tap spread.
 
+The top's whole sign-off run, flat timing, the target checks and the end
+of ``make signoff`` had not run when this record was written, so the top's
+sign-off figures remain R11's.

@@ -35,9 +35,12 @@ OPEN: setup -27.4 ps at SS on 10 endpoints (from -629.2 ps in R10), hold
 -3.8 ps at FF on 25 endpoints (from -92.0 ps), slews to 0.423 ns on 103
 pins and 32 register clock pins at up to 72.8 ps slew at TT; DRC, LVS,
 IR drop, routing, equivalence, gate-level simulation and the function
-checks pass. The run was still routing the top, on the new partition's
-views, when this commit was made, so the top's figures and the project's
-own checks (flat timing, clock report, targets) remain those of R11. Commits after 4469698
+checks pass. The top, built on the new partition's views, routed with no
+marker and its final stage read +31.2 ps setup at SS and +16.8 ps hold at
+FF on extracted parasitics, and the views' clock report read 453.6 ps
+insertion, 76.7 ps skew and 0.8 ps tap spread; the top's whole sign-off
+run and the other own checks had not run when this commit was made, so
+the top's sign-off figures remain those of R11. Commits after 4469698
 change comments, documents and the ECO stage (out of the chain), and drop
 an unused setting from both levels' `setup.tcl`, which makes a build in
 an existing folder run again from synthesis.
@@ -113,8 +116,8 @@ Closed:
 Open, each listed in `signoff/pending` where it is a miss:
 
 - Partition timing (R14): setup -27.4 ps at SS on bank 3's write data, whose logic still stands east of the pool; hold -3.8 ps at FF on scan shift paths; slews to 0.423 ns on 103 pins; 32 clock pins of the window's slot registers at up to 72.8 ps slew at TT. No ECO ran.
-- Top (R11): hold -32.8 ps at SS and -18.9 ps at FF, 48 west-edge M6 pins shorted to the M6 straps, one tie cell with 159 loads and 58 ports without a buffer, port skew 83.4 ps on the ingress capture registers. The pins, tie cells and port buffers are fixed in the flow (R13) but not yet signed off: the top of R14 was still being routed.
-- `make signoff` from a clean checkout (R14) reached the top's detailed route; its whole top run and the own checks did not run this time.
+- Top (R11): hold -32.8 ps at SS and -18.9 ps at FF, 48 west-edge M6 pins shorted to the M6 straps, one tie cell with 159 loads and 58 ports without a buffer, port skew 83.4 ps on the ingress capture registers. The pins, tie cells and port buffers are fixed in the flow (R13); R14's top routed clean with +16.8 ps hold in its final report, but has no sign-off run yet.
+- `make signoff` from a clean checkout (R14) built both levels to GDS and the views; the top's whole sign-off run and the own checks other than the clock report did not run this session.
 - The ECO stage (`flow/lib/eco.tcl`) is out of the chain. On R11's routed top it now keeps the unchanged wires and repaired hold from -18.2 to +5.0 ps at the fast corner with 95 buffers, but its detailed route kept 457 markers after two rounds and stopped on DRT-0206 at 12 west-edge port nets.
 - Clock skew over all sinks of both levels: 136.1 ps on the final views (R11), against 100 ps.
 - Partition utilization: 54.7% at global routing in R14 (54.41% in R10) against 52%; the outline's allowance for repair and hold buffers is too small.
