@@ -30,6 +30,7 @@ R11   serchio_hn     final (GDS)      8      +1.4       0            -18.9   0  
 R12   lock_partition global route     8      -105.5     -20,506.8    -3.9    0          --     9,164        r12_partition_wall_and_route_repair.rst
 R13   serchio_hn     detailed route   8      +2.8       0            +19.9   0          0      3,690        r13_top_pins_ports_ties.rst
 R14   lock_partition final (GDS)      8      -27.4      -64.2        -3.8    0          0      8,942        r14_clean_make_signoff.rst
+R15   serchio_hn     final (GDS)      8      +31.2      0            -15.3   0          0      --           r15_clean_make_signoff.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -42,4 +43,5 @@ sign-off run in the same way, on the routed partition's views. R12's
 figures are the global route stage's own, on the router's parasitics
 after repair (hold at the fast corner). R13's come from global routing after
 repair, on R10's partition views; its DRC count is the detailed router's.
-R14's come from the partition's whole sign-off run, as R10's.
+R14's come from the partition's whole sign-off run, as R10's. R15's come
+from the top's whole sign-off run (setup at SS, worst hold over the corners).
