@@ -12,7 +12,7 @@ a top level, `serchio_hn`, with four copies of the hardened partition
 
 The design is **not signed off**. The RTL is frozen at commit 7abdb24.
 
-The latest signed-off figures of both levels still come from runs R10 and
+Before R14 and R15, the figures of both levels came from runs R10 and
 R11 (flow at commit 616fc36): both levels routed with no marker left by
 the detailed router and streamed to GDS, and their second whole sign-off
 runs, at commit cbc5f3f, end in SIGNOFF OPEN (25 checks pass at the
@@ -35,12 +35,21 @@ OPEN: setup -27.4 ps at SS on 10 endpoints (from -629.2 ps in R10), hold
 -3.8 ps at FF on 25 endpoints (from -92.0 ps), slews to 0.423 ns on 103
 pins and 32 register clock pins at up to 72.8 ps slew at TT; DRC, LVS,
 IR drop, routing, equivalence, gate-level simulation and the function
-checks pass. R15 (clean build at commit 00e01fd) repeated the partition exactly and ran the top's whole sign-off: SIGNOFF FAIL only because its routing, LVS, DRC and clocks checks now pass and their old pending rows (removed) no longer match a miss; open there are hold (-15.3 ps at FF, -15.1 ps at SS), 64 slews over 0.32 ns and levels (`runs/r15_clean_make_signoff.rst`); the Top item under Open below still gives R11's figures. The top, built on the new partition's views, routed with no
+checks pass. The top, built on the new partition's views, routed with no
 marker and its final stage read +31.2 ps setup at SS and +16.8 ps hold at
 FF on extracted parasitics, and the views' clock report read 453.6 ps
 insertion, 76.7 ps skew and 0.8 ps tap spread; the top's whole sign-off
-run and the other own checks had not run when this commit was made, so
-the top's sign-off figures remain those of R11. Commits after 4469698
+run and the other own checks had not run in R14.
+
+R15 (`make signoff` from a clean clone at commit 00e01fd) repeated the
+partition exactly and ran the top's whole sign-off on its views: SIGNOFF
+FAIL, 21 passed. Routing, LVS, DRC and clocks now pass at the top; they
+failed only because their R11 pending rows no longer matched a miss, and
+those rows are removed. Open there: hold -15.3 ps at FF and -15.1 ps at
+SS, 64 pins over 0.32 ns slew, levels, and the record check (the top was
+not run again with `--record`). Flat timing, the clock report and the
+target checks of R15 did not finish before this commit, so those figures
+remain R11's (`runs/r15_clean_make_signoff.rst`). Commits after 4469698
 change comments, documents and the ECO stage (out of the chain), and drop
 an unused setting from both levels' `setup.tcl`, which makes a build in
 an existing folder run again from synthesis.
@@ -74,7 +83,7 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -27.4 ps at SS on extracted parasitics (10 endpoints miss; -629.2 ps in R10); top +1.4 ps on R10's partition views; flat -626.7 ps at SS with R10's partition | partition: R14 sign-off run at 4469698; top: R11 at 616fc36; flat timing R11 |
+| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -27.4 ps at SS on extracted parasitics (10 endpoints miss; -629.2 ps in R10); top +31.2 ps on R14's partition views; flat -626.7 ps at SS with R10's partition | partition: R14 sign-off run at 4469698; top: R15 sign-off run at 00e01fd; flat timing R11 |
 | scan shift | 100 MHz | flat setup +3,425.6 ps at SS; hold -54.6 ps (SS) and -48.4 ps (FF) inside the partition's walk registers | flat timing R11 |
 | uncertainty | 35 ps setup, 10 ps hold | in every mode's SDC | early sign-off, bd70902 |
 | request and response budgets | 470 ps outside | constrained at the mean clock arrival (rst_n from the ideal edge) | early sign-off, bd70902 |
@@ -83,7 +92,7 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 | insertion delay | at most 595 ps | 524.6 ps to the latest sink of either level, slow corner, final views | clock report R11 |
 | skew | at most 100 ps | 136.1 ps over 39,309 sinks of both levels (miss), the latest being bank 3's read clock pins and the ingress capture registers | clock report R11 |
 | tap spread | at most 20 ps | 0.5 ps | clock report R11 |
-| hold | met at FF | partition -3.8 ps at FF in both modes (25 endpoints; -92.0 ps in R10); top -18.9 ps at FF; flat -91.1 ps at FF with R10's partition; no ECO ran | R14 (partition) and R11 (top) sign-off runs, flat timing R11 |
+| hold | met at FF | partition -3.8 ps at FF in both modes (25 endpoints; -92.0 ps in R10); top -15.3 ps at FF (29 endpoints) and -15.1 ps at SS; flat -91.1 ps at FF with R10's partition; no ECO ran | R14 (partition) and R15 (top) sign-off runs, flat timing R11 |
 | hold buffers | under 10% of cell area | 3.20% of the partition's cell area (3,892 buffers), 1.65% of the top's (777) | make check-targets, R10 and R11 |
 | SLVT share | at most 28% of cells | 18.45% of the partition's cells, 16.16% of the top's | make check-targets, R10 and R11 |
 | partition utilization | 52% | 54.7% after global routing (flow report, R14); 54.41% by make check-targets (R10) (miss) | R14, R10 |
@@ -116,8 +125,8 @@ Closed:
 Open, each listed in `signoff/pending` where it is a miss:
 
 - Partition timing (R14): setup -27.4 ps at SS on bank 3's write data, whose logic still stands east of the pool; hold -3.8 ps at FF on scan shift paths; slews to 0.423 ns on 103 pins; 32 clock pins of the window's slot registers at up to 72.8 ps slew at TT. No ECO ran.
-- Top (R11): hold -32.8 ps at SS and -18.9 ps at FF, 48 west-edge M6 pins shorted to the M6 straps, one tie cell with 159 loads and 58 ports without a buffer, port skew 83.4 ps on the ingress capture registers. The pins, tie cells and port buffers are fixed in the flow (R13); R14's top routed clean with +16.8 ps hold in its final report, but has no sign-off run yet.
-- `make signoff` from a clean checkout (R14) built both levels to GDS and the views; the top's whole sign-off run and the own checks other than the clock report did not run this session.
+- Top (R15 whole sign-off run at 00e01fd): routing, LVS, DRC and clocks pass (the R11 pin shorts, H-tree widths and port skew are gone); hold -15.3 ps at FF (29 endpoints, request flit ports to the ingress capture registers) and -15.1 ps at SS (scan_in[17]); 64 pins over 0.32 ns slew at SS, to 0.493 ns; the record check fails until the top runs again with `--record`; no ECO ran.
+- `make signoff` from a clean checkout (R14, then R15 at 00e01fd) builds both levels to GDS and the views and runs both whole sign-off runs; in R15 the own checks (flat timing, clock report, target checks) did not finish before landing, so their figures remain R11's.
 - The ECO stage (`flow/lib/eco.tcl`) is out of the chain. On R11's routed top it now keeps the unchanged wires and repaired hold from -18.2 to +5.0 ps at the fast corner with 95 buffers, but its detailed route kept 457 markers after two rounds and stopped on DRT-0206 at 12 west-edge port nets.
 - Clock skew over all sinks of both levels: 136.1 ps on the final views (R11), against 100 ps.
 - Partition utilization: 54.7% at global routing in R14 (54.41% in R10) against 52%; the outline's allowance for repair and hold buffers is too small.
