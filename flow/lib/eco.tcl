@@ -1,27 +1,114 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO on the routed database of either level
+# Timing and slew ECO on the routed database of either level
 # ============================================================================
+
+# The stage runs in four kinds of session, each an OpenROAD process of its
+# own, chosen by ECO_STEP:
+#
+#   (unset)   repair: reads the routed database and its extracted SPEF,
+#             repairs slews, clock-pin slews, setup and hold with placed
+#             cells locked, and routes the changed nets globally into
+#             5_3_eco_grt.odb; then starts the sessions below and reports
+#             the slack on the new routing
+#   extract   extracts a routed database into a SPEF
+#   route     detailed routing of 5_3_eco_grt.odb into 5_3_eco.odb
+#
+# Extraction orders every wire of the database again and drops the
+# router's patch shapes on the way (39,179 of them at the top of run R11),
+# so routing that it has read is no longer clean. Every database is
+# therefore extracted in a session of its own, and the others read only
+# the SPEF.
 
 source flow/lib/openroad.tcl
 
-# Extraction orders every wire of the database again and drops the
-# router's patch shapes on the way (39,179 of them at the top of run R11),
-# so routing that it has read is no longer clean. The routed database is
-# therefore extracted in a session of its own, which this script starts
-# with ECO_EXTRACT set, and the ECO session reads only the SPEF.
-if {[info exists ::env(ECO_EXTRACT)]} {
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+
+# ----------------------------------------------------------------------------
+# Extraction session
+# ----------------------------------------------------------------------------
+
+if {$step eq "extract"} {
   flow_read_lefs
-  read_db $::env(ECO_EXTRACT)
+  read_db $::env(ECO_DB)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/5_3_eco_before.spef
+  write_spef $::env(ECO_SPEF)
   file delete $design_name.totCap
   exit
 }
 
+# ----------------------------------------------------------------------------
+# Detailed routing session
+# ----------------------------------------------------------------------------
+
+# One pass in the router's incremental mode routes the nets without wires
+# and keeps every other wire. The stock schedule makes three such passes
+# over the whole die, each about 15 minutes at the top on three threads, so
+# the later rounds work only around markers, with the stock costs rising
+# every seven rounds. A pin that the router finds without an access point
+# (DRT-1231, also on nets that the repair did not touch) stops it; the
+# repair session then takes that pin's net's wires away and starts this
+# session again.
+if {$step eq "route"} {
+  flow_read_lefs
+  flow_read_liberty
+  read_db $out_dir/5_3_eco_grt.odb
+  flow_set_rc
+  set start [clock seconds]
+  detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1 -single_step_dr
+  drt::step_dr 7 0 3 8 0 8 0.95 3 true
+  set round 0
+  puts "eco: route round $round, [detailed_route_num_drvs] marker(s)"
+  while {[detailed_route_num_drvs] > 0 && $round < 63} {
+    incr round
+    set stage  [expr {min(($round - 1) / 7, 4)}]
+    set offset [expr {-(($round - 1) % 7)}]
+    set cost   [expr {8 << $stage}]
+    drt::step_dr 7 $offset 8 $cost [expr {4 * $cost}] [expr {2 * $cost}] 0.95 0 false
+    puts "eco: route round $round, [detailed_route_num_drvs] marker(s)"
+  }
+  drt::step_end
+  puts [format "eco: detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+  set markers [detailed_route_num_drvs]
+  puts "eco: $markers DRC marker(s) left"
+  if {$markers > 0} {
+    error "eco: $markers DRC marker(s) left after detailed routing, see $out_dir/5_3_eco_drc.rpt"
+  }
+  flow_check_macros
+  write_db $out_dir/5_3_eco.odb
+  exit
+}
+
+if {$step ne "repair"} {
+  error "eco: unknown ECO_STEP $step"
+}
+
+# ----------------------------------------------------------------------------
+# Repair session
+# ----------------------------------------------------------------------------
+
+# Hold is repaired at the typical corner too, which sign-off times and the
+# flow's other stages leave out. A hardened block's typical view lies
+# beside its slow one.
+set corner_code(typical) TT
+set eco_corners {slow typical fast}
+if {[info exists abstract_liberty(slow)]} {
+  set abstract_liberty(typical) [string map {_slow.lib _typical.lib} $abstract_liberty(slow)]
+}
+
+# Margins. Sign-off extracts on its own and times each corner in a
+# session of its own; the partition matched the flow's final figures
+# within 0.1 ps in run R14, so the margins only cover the ECO's own
+# estimate of the changed nets before they are routed.
+set eco_setup_margin 5
+set eco_hold_margin  5
+# Sign-off's limit on register clock-pin slew at the typical corner
+# (ASAP7: 60 ps), with 3 ps kept back, in ps as the timer reports it
+set eco_clock_slew_limit 57.0
+
 flow_read_lefs
-flow_read_liberty
+flow_read_liberty $eco_corners
 read_db $out_dir/5_2_route.odb
 flow_set_rc
 set_propagated_clock [all_clocks]
@@ -31,11 +118,25 @@ flow_read_sdc $design_sdc
 set block [ord::get_db_block]
 
 proc eco_report_slack {stage} {
-  foreach corner $::corner_names {
+  foreach corner $::eco_corners {
     set scene [sta::find_scene $corner]
-    puts [format "eco: %-6s %-4s  setup %7.1f ps  hold %7.1f ps" $stage $corner \
+    puts [format "eco: %-6s %-7s setup %7.1f ps  hold %7.1f ps" $stage $corner \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# Runs a session of this script and stops on its failure.
+proc eco_session {step log args} {
+  set command [list env ECO_STEP=$step {*}$args [info nameofexecutable] -no_init -exit]
+  if {[info exists ::env(THREADS)]} { lappend command -threads $::env(THREADS) }
+  lappend command flow/lib/eco.tcl
+  return [catch {exec {*}$command > $log 2>@1} message]
+}
+
+proc eco_read_spef {path} {
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $path
   }
 }
 
@@ -43,14 +144,11 @@ proc eco_report_slack {stage} {
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-set extract_log $out_dir/5_3_eco_extract.log
-if {[catch {exec env ECO_EXTRACT=$out_dir/5_2_route.odb [info nameofexecutable] -no_init -exit \
-      flow/lib/eco.tcl > $extract_log 2>@1} message]} {
-  error "eco: extraction failed, see $extract_log ($message)"
+set spef_before $out_dir/5_3_eco_before.spef
+if {[eco_session extract $out_dir/5_3_eco_extract.log ECO_DB=$out_dir/5_2_route.odb ECO_SPEF=$spef_before]} {
+  error "eco: extraction failed, see $out_dir/5_3_eco_extract.log"
 }
-foreach corner $corner_names {
-  read_spef -corner $corner $out_dir/5_3_eco_before.spef
-}
+eco_read_spef $spef_before
 eco_report_slack before
 
 # ----------------------------------------------------------------------------
@@ -85,8 +183,59 @@ foreach inst [$block getInsts] {
     dict set locked [$inst getName] 1
   }
 }
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+
+# Register clock pins over the slew limit at the typical corner: the cell
+# that drives each such clock net, a tree buffer or a clock gate, takes the
+# next size of its kind, before timing repair sees the new clock arrivals.
+# The sizes of each kind in order; the next one keeps the flavour.
+set clock_sizes {BUF {x2 x3 x4 x5 x6f x8 x10 x12 x12f x16f x24} ICG {x1 x2 x3 x4 x5}}
+proc eco_next_size {master} {
+  if {![regexp {^(BUF|ICG)(x[0-9f]+)(_ASAP7_75t_\w+)$} $master -> kind size flavour]} { return "" }
+  set sizes [dict get $::clock_sizes $kind]
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
+  set next [[ord::get_db] findMaster $kind[lindex $sizes [expr {$index + 1}]]$flavour]
+  return [expr {$next eq "NULL" ? "" : $next}]
+}
+proc eco_clock_slew_drivers {} {
+  set scenes [sta::find_scenes typical]
+  set drivers [dict create]
+  set worst 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew 0
+    foreach rf {rise fall} {
+      set text [sta::Vertex_slew_scenes_string $vertex $rf $scenes max 0 3]
+      if {![string is double -strict $text]} { error "eco: unread slew '$text' at [get_full_name $pin]" }
+      set slew [expr {max($slew, $text)}]
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $::eco_clock_slew_limit} continue
+    set net [$pin net]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict lappend drivers [get_full_name [$driver instance]] [get_full_name $pin]
+    }
+  }
+  return [list $drivers $worst]
+}
+lassign [eco_clock_slew_drivers] clock_drivers worst_clock_slew
+puts [format "eco: %d clock driver(s) with sinks over %.0f ps at the typical corner, worst %.1f ps" \
+  [dict size $clock_drivers] $eco_clock_slew_limit $worst_clock_slew]
+dict for {name sinks} $clock_drivers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set next [eco_next_size $master]
+  if {$next eq ""} {
+    puts "eco: clock driver $name ($master, [llength $sinks] sinks over the limit) has no larger size here"
+    continue
+  }
+  $inst swapMaster $next
+  puts "eco: clock driver $name $master -> [$next getName]"
+}
+
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -107,6 +256,7 @@ global_connect
 # other nets keep their wires.
 set touched {}
 set moved 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set record [eco_instance_record $inst]
@@ -123,6 +273,7 @@ foreach inst [$block getInsts] {
       incr moved
     }
   }
+  incr changed
   foreach net_name $nets {
     if {$net_name eq ""} continue
     set net [$block findNet $net_name]
@@ -130,65 +281,75 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
-# A plain global route on routed nets routes only those without wires and
-# keeps the guides of the rest.
-set congestion_report $out_dir/5_3_eco_congestion.rpt
-file delete $congestion_report
-global_route -allow_congestion -congestion_report_file $congestion_report
-puts "eco: [flow_drc_markers $congestion_report] overflowing cell(s) after global routing"
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} { incr unrouted }
-}
-puts "eco: $unrouted nets rerouted, [llength $touched] on new, resized, moved or swapped cells"
-puts "eco: $moved cell(s) moved without a new master"
+puts "eco: $changed new or changed cell(s), $moved moved without a new master, [llength $touched] net(s) touched"
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# One pass in the router's incremental mode routes the nets without wires
-# and keeps every other wire. The stock schedule makes three such passes
-# over the whole die, each about 15 minutes at the top on three threads, so
-# the later rounds work only around markers, with the stock costs rising
-# every seven rounds.
-set start [clock seconds]
-detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1 -single_step_dr
-drt::step_dr 7 0 3 8 0 8 0.95 3 true
-set round 0
-puts "eco: route round $round, [detailed_route_num_drvs] marker(s)"
-while {[detailed_route_num_drvs] > 0 && $round < 63} {
-  incr round
-  set stage  [expr {min(($round - 1) / 7, 4)}]
-  set offset [expr {-(($round - 1) % 7)}]
-  set cost   [expr {8 << $stage}]
-  drt::step_dr 7 $offset 8 $cost [expr {4 * $cost}] [expr {2 * $cost}] 0.95 0 false
-  puts "eco: route round $round, [detailed_route_num_drvs] marker(s)"
+# A plain global route on routed nets routes only those without wires and
+# keeps the guides of the rest.
+proc eco_global_route {nets} {
+  global out_dir block
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set report $out_dir/5_3_eco_congestion.rpt
+  file delete $report
+  global_route -allow_congestion -congestion_report_file $report
+  puts "eco: [flow_drc_markers $report] overflowing cell(s) after global routing"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} { incr unrouted }
+  }
+  puts "eco: $unrouted net(s) without wires go to the detailed router"
+  write_db $out_dir/5_3_eco_grt.odb
 }
-drt::step_end
-puts [format "eco: detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
-set markers [detailed_route_num_drvs]
-puts "eco: $markers DRC marker(s) left"
-flow_check_macros
-write_db $out_dir/5_3_eco.odb
+# The nets of the pins that the detailed router found without access
+proc eco_inaccessible_nets {log} {
+  global block
+  set nets {}
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for pin $pin in $log" }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on pin $pin in $log" }
+    lappend nets [$iterm getNet]
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
+eco_global_route $touched
+set attempt 1
+while 1 {
+  set log $out_dir/5_3_eco_route$attempt.log
+  file delete $out_dir/5_3_eco.odb
+  if {![eco_session route $log]} break
+  set nets [eco_inaccessible_nets $log]
+  if {[llength $nets] == 0 || $attempt == 3} {
+    error "eco: detailed routing failed in attempt $attempt, see $log"
+  }
+  puts "eco: attempt $attempt found [llength $nets] pin(s) without access; their nets are routed again"
+  incr attempt
+  eco_global_route $nets
+}
 
 # ----------------------------------------------------------------------------
 # Timing on the new routing
 # ----------------------------------------------------------------------------
 
-# Extraction changes the wires in memory only, since the database is
-# already written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_3_eco_after.spef
-file delete $design_name.totCap
-foreach corner $corner_names {
-  read_spef -corner $corner $out_dir/5_3_eco_after.spef
+set spef_after $out_dir/5_3_eco_after.spef
+if {[eco_session extract $out_dir/5_3_eco_extract_after.log ECO_DB=$out_dir/5_3_eco.odb ECO_SPEF=$spef_after]} {
+  error "eco: extraction of the new routing failed, see $out_dir/5_3_eco_extract_after.log"
 }
+eco_read_spef $spef_after
 eco_report_slack after
+lassign [eco_clock_slew_drivers] clock_drivers worst_clock_slew
+puts [format "eco: after, %d clock driver(s) with sinks over %.0f ps at the typical corner, worst %.1f ps" \
+  [dict size $clock_drivers] $eco_clock_slew_limit $worst_clock_slew]
+flow_report_stage 5_3_eco
