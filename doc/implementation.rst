@@ -122,7 +122,17 @@ memories, whose only view is typical.
 Port delays count from the mean clock arrival at the registers, through the
 sign-off helper ``at_mean_arrival``. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF at both levels. Every minimum
-delay is 0.
+delay in the mode files is 0.
+
+The top's flow file alone adds two implementation margins. Its input
+ports take a minimum delay of -25 ps, so that hold repair pads the port
+paths 25 ps beyond what sign-off asks, and it sets a 250 ps slew limit in
+place of the kit's 320 ps. Repair at global routing judges the port paths
+on the router's estimates: in run R15 detailed routing then took them 7 to
+15 ps below the hold repaired there (-15.3 ps at FF from the request flit
+ports to the ingress capture registers, -15.1 ps at SS from
+``scan_in[17]``), and long nets over the partitions past 0.32 ns of slew.
+The margins first ran in R16.
 
 ============== ======================================== ============ =========
 Level          Ports                                    func (max)   shift

@@ -213,7 +213,7 @@ proc eco_clock_slew_drivers {} {
     if {$slew <= $::eco_clock_slew_limit} continue
     set net [$pin net]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      dict lappend drivers [get_full_name [$driver instance]] [get_full_name $pin]
+      dict lappend drivers [$driver instance] [get_full_name $pin]
     }
   }
   return [list $drivers $worst]
@@ -221,8 +221,9 @@ proc eco_clock_slew_drivers {} {
 lassign [eco_clock_slew_drivers] clock_drivers worst_clock_slew
 puts [format "eco: %d clock driver(s) with sinks over %.0f ps at the typical corner, worst %.1f ps" \
   [dict size $clock_drivers] $eco_clock_slew_limit $worst_clock_slew]
-dict for {name sinks} $clock_drivers {
-  set inst [$block findInst $name]
+dict for {sta_inst sinks} $clock_drivers {
+  set inst [sta::sta_to_db_inst $sta_inst]
+  set name [$inst getName]
   set master [[$inst getMaster] getName]
   set next [eco_next_size $master]
   if {$next eq ""} {
