@@ -37,16 +37,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Implementation margins, in this file only. Repair at global routing
-# judges the port paths on the router's estimates, and after detailed
-# routing their hold fell by 7 to 15 ps (run R15: -15.3 ps at FF from the
-# request flit ports to the ingress capture registers, -15.1 ps at SS from
-# scan_in[17]) and their slews rose past the limit, to 0.41 ns, on long
-# nets over the partitions. Hold on the input ports is therefore repaired
-# against data that may change 25 ps before the mean clock arrival, and
-# slews to 250 ps in place of the kit's 320. The mode SDCs that sign-off
-# reads keep a minimum input delay of 0 and the kit's limit.
-set input_hold_margin 25
+# Implementation margin, in this file only: slews are repaired to 250 ps
+# in place of the kit's 320, since after detailed routing long nets over
+# the partitions rose past the limit, to 0.49 ns in run R15 and 0.41 ns in
+# an R16 trial. The mode SDCs that sign-off reads keep the kit's limit.
+# A 25 ps hold margin on the input ports, tried in run R16 with this
+# limit, took the ports' hold from -15.3 to -2.4 ps at FF but placed over
+# 1,000 hold buffers around the ingress capture registers, and their
+# clock arrived 105 ps after the mean (sign-off's clocks check allows
+# 59 ps); it was dropped, and port hold is left to the ECO stage.
 set_max_transition 250 [current_design]
 
 source /opt/signoff/sdc.tcl
@@ -55,7 +54,7 @@ set outside [at_mean_arrival clk]
 # AHB-Lite, from across the die
 set ahb_budget 647
 set_input_delay  {*}$outside -max $ahb_budget [get_ports -filter "direction == input" ahb_*]
-set_input_delay  {*}$outside -min -$input_hold_margin [get_ports -filter "direction == input" ahb_*]
+set_input_delay  {*}$outside -min 0           [get_ports -filter "direction == input" ahb_*]
 set_output_delay {*}$outside -max $ahb_budget [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$outside -min 0           [get_ports -filter "direction == output" ahb_*]
 
@@ -64,7 +63,7 @@ set link_budget 470
 set link_inputs  [get_ports -filter "direction == input && name !~ ahb_* && name != clk && name != rst_n" *]
 set link_outputs [get_ports -filter "direction == output && name !~ ahb_*" *]
 set_input_delay  {*}$outside -max $link_budget $link_inputs
-set_input_delay  {*}$outside -min -$input_hold_margin $link_inputs
+set_input_delay  {*}$outside -min 0            $link_inputs
 set_output_delay {*}$outside -max $link_budget $link_outputs
 set_output_delay {*}$outside -min 0            $link_outputs
 

@@ -70,11 +70,11 @@ if {$step eq "route"} {
   }
   drt::step_end
   puts [format "eco: detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+  # Markers left stand in the database as after the flow's own detailed
+  # routing; the report lists them and sign-off's routing and DRC checks
+  # judge them.
   set markers [detailed_route_num_drvs]
   puts "eco: $markers DRC marker(s) left"
-  if {$markers > 0} {
-    error "eco: $markers DRC marker(s) left after detailed routing, see $out_dir/5_3_eco_drc.rpt"
-  }
   flow_check_macros
   write_db $out_dir/5_3_eco.odb
   exit
