@@ -7,7 +7,7 @@
 # own, chosen by ECO_STEP:
 #
 #   (unset)   repair: reads the routed database and its extracted SPEF,
-#             repairs slews, clock-pin slews, setup and hold with placed
+#             repairs slews, setup and hold with placed
 #             cells locked, and routes the changed nets globally into
 #             5_3_eco_grt.odb; then starts the sessions below and reports
 #             the slack on the new routing
@@ -184,19 +184,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Register clock pins over the slew limit at the typical corner: the cell
-# that drives each such clock net, a tree buffer or a clock gate, takes the
-# next size of its kind, before timing repair sees the new clock arrivals.
-# The sizes of each kind in order; the next one keeps the flavour.
-set clock_sizes {BUF {x2 x3 x4 x5 x6f x8 x10 x12 x12f x16f x24} ICG {x1 x2 x3 x4 x5}}
-proc eco_next_size {master} {
-  if {![regexp {^(BUF|ICG)(x[0-9f]+)(_ASAP7_75t_\w+)$} $master -> kind size flavour]} { return "" }
-  set sizes [dict get $::clock_sizes $kind]
-  set index [lsearch -exact $sizes $size]
-  if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
-  set next [[ord::get_db] findMaster $kind[lindex $sizes [expr {$index + 1}]]$flavour]
-  return [expr {$next eq "NULL" ? "" : $next}]
-}
+# Register clock pins over the slew limit at the typical corner are only
+# reported. Run R17 sized up the nine tree buffers that drive such pins in
+# the partition's window and routed their nets again: the worst slew rose
+# from 72.8 to 102.3 ps at TT and the pins over the limit from 32 to 56,
+# so the clock nets are left as the tree stage built and routed them.
 proc eco_clock_slew_drivers {} {
   set scenes [sta::find_scenes typical]
   set drivers [dict create]
@@ -221,19 +213,6 @@ proc eco_clock_slew_drivers {} {
 lassign [eco_clock_slew_drivers] clock_drivers worst_clock_slew
 puts [format "eco: %d clock driver(s) with sinks over %.0f ps at the typical corner, worst %.1f ps" \
   [dict size $clock_drivers] $eco_clock_slew_limit $worst_clock_slew]
-dict for {sta_inst sinks} $clock_drivers {
-  set inst [sta::sta_to_db_inst $sta_inst]
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  set next [eco_next_size $master]
-  if {$next eq ""} {
-    puts "eco: clock driver $name ($master, [llength $sinks] sinks over the limit) has no larger size here"
-    continue
-  }
-  $inst swapMaster $next
-  puts "eco: clock driver $name $master -> [$next getName]"
-}
-
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
