@@ -37,17 +37,6 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Implementation margin, in this file only: slews are repaired to 250 ps
-# in place of the kit's 320, since after detailed routing long nets over
-# the partitions rose past the limit, to 0.49 ns in run R15 and 0.41 ns in
-# an R16 trial. The mode SDCs that sign-off reads keep the kit's limit.
-# A 25 ps hold margin on the input ports, tried in run R16 with this
-# limit, took the ports' hold from -15.3 to -2.4 ps at FF but placed over
-# 1,000 hold buffers around the ingress capture registers, and their
-# clock arrived 105 ps after the mean (sign-off's clocks check allows
-# 59 ps); it was dropped, and port hold is left to the ECO stage.
-set_max_transition 250 [current_design]
-
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

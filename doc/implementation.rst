@@ -124,15 +124,17 @@ sign-off helper ``at_mean_arrival``. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF at both levels. Every minimum
 delay in the mode files is 0.
 
-The top's flow file alone adds two implementation margins. Its input
-ports take a minimum delay of -25 ps, so that hold repair pads the port
-paths 25 ps beyond what sign-off asks, and it sets a 250 ps slew limit in
-place of the kit's 320 ps. Repair at global routing judges the port paths
-on the router's estimates: in run R15 detailed routing then took them 7 to
-15 ps below the hold repaired there (-15.3 ps at FF from the request flit
-ports to the ingress capture registers, -15.1 ps at SS from
-``scan_in[17]``), and long nets over the partitions past 0.32 ns of slew.
-The margins first ran in R16.
+Two implementation margins in the top's flow file alone were tried and
+dropped: a minimum input delay of -25 ps, so that hold repair pads the
+port paths beyond sign-off, and a 250 ps slew limit in place of the kit's
+320 ps (run R16 with both, run R18 with the slew limit alone). Both runs took the top's hold from -15.3 ps to
+-2.4 and -6.6 ps at FF and its slews over the limit from 64 pins to 14 and
+6, but in both the ingress capture registers' clock arrived 96 to 105 ps
+after the mean arrival, against sign-off's 59 ps, with one of their clock
+pins at 143 to 152 ps of slew at TT, where R15 had passed. Both runs share
+the placement that the slew limit gave, which is where the two part from
+R15. The flow file therefore keeps the mode files' budgets and the kit's
+limit, and port hold and slews are left to the ECO stage.
 
 ============== ======================================== ============ =========
 Level          Ports                                    func (max)   shift
