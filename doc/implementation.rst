@@ -541,7 +541,22 @@ route kept 896 markers after its first pass (14.7 minutes on 3 threads)
 and 457 after the second, then stopped on DRT-0206 ("pin not visited")
 at 12 west-edge port nets. The router's own check also finds 250 markers
 on R11's routed database read afresh, against 0 at the end of its route.
-The stage stays out of the chain until it ends with no marker. The partition's timing views are
+The stage has since been reworked (commits 17005dd to f15ff91): it
+repairs slews, setup (5 ps margin) and hold (5 ps margin) with the slow,
+typical and fast corners loaded, routes the changed nets in a session of
+its own, which the repair session starts again after taking away the wires
+of any net whose pin the router finds without an access point
+(DRT-1231), and reports register clock-pin slews at TT. The resizer warns
+that it has no estimated parasitics (EST-0027) and judges the nets that it
+changes on wire-load models until they are routed, so its figures after
+repair are estimates; the stage's own report after routing comes from a
+fresh extraction. On R16's routed partition (run R17) its route took 2,358
+markers after the first pass to none after 32 rounds, in 93 minutes on 8
+threads, and sign-off's timing checks then read setup -2.6 ps (from
+-27.4), hold -6.1 ps (from -3.8) and 9 slew pins (from 103); that trial
+also resized nine window clock buffers, which took the clock-pin slews
+from 72.8 to 102.3 ps, so the stage no longer resizes clock drivers. It
+stays out of the chain until a run improves every figure. The partition's timing views are
 written from its final database and SPEF, one session per corner (slow, typical, fast), without port drivers
 and without derates, since the top applies both to the whole path.
 

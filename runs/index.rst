@@ -31,6 +31,9 @@ R12   lock_partition global route     8      -105.5     -20,506.8    -3.9    0  
 R13   serchio_hn     detailed route   8      +2.8       0            +19.9   0          0      3,690        r13_top_pins_ports_ties.rst
 R14   lock_partition final (GDS)      8      -27.4      -64.2        -3.8    0          0      8,942        r14_clean_make_signoff.rst
 R15   serchio_hn     final (GDS)      8      +31.2      0            -15.3   0          0      --           r15_clean_make_signoff.rst
+R16   serchio_hn     final (GDS)      8      +34.8      0            -6.1    0          0      3,571        r16_port_hold_margin.rst
+R17   lock_partition ECO              8      -2.6       -7.4         -6.1    23         0      --           r17_partition_eco.rst
+R18   serchio_hn     final (GDS)      8      +56.9      0            -12.8   0          0      3,549        r18_top_slew_limit.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -44,4 +47,7 @@ figures are the global route stage's own, on the router's parasitics
 after repair (hold at the fast corner). R13's come from global routing after
 repair, on R10's partition views; its DRC count is the detailed router's.
 R14's come from the partition's whole sign-off run, as R10's. R15's come
-from the top's whole sign-off run (setup at SS, worst hold over the corners).
+from the top's whole sign-off run (setup at SS, worst hold over the corners),
+and so do R16's and R18's. R17's come from sign-off's timing checks on the
+partition after the ECO; its overflow is the ECO's global route of the
+changed nets, and its DRC count the ECO's detailed router's.

@@ -66,16 +66,24 @@ clocks                 pass                             fail: ingress capture re
                                                         152 ps slew at TT
 ====================== ================================ ================================
 
-The clocks failure comes from the margin. The late capture register's
-clock path shows a leaf buffer (``clkbuf_leaf_6_top_clock_root_clk``)
-144.5 ps behind its parent, whose net had grown to 43.5 fF: over a
-thousand hold buffers had been placed among the ingress capture registers,
-and the tree's leaves there were pushed apart. The clock report of
-``make views`` read 364.0 to 513.8 ps of insertion at SS, 149.8 ps of
-skew (R15: 78.7 ps at FF) and 0.8 ps of tap spread; flat timing in
-function mode read setup -23.7 ps and hold -1.7 ps at SS, hold -3.8 ps at
-FF, and passed at TT.
+The clock path of the latest capture register shows a leaf buffer
+(``clkbuf_leaf_6_top_clock_root_clk``) 144.5 ps behind its parent, whose
+net had grown to 43.5 fF. This record first put that on the 1,040 hold
+buffers placed among the ingress capture registers; run R18, built
+without the hold margin (696 hold buffers), gave the same failure on the
+same placement, so the cause lies with the slew limit, which alone of the
+two changes placement and the tree built on it; the mechanism was not
+traced further (the global placement and placement stages read the
+same figures in R16 and R18: -244.4 ps after placement repair). The
+clock report of ``make views`` read 364.0 to 513.8 ps of insertion at SS,
+149.8 ps of skew and 0.8 ps of tap spread; flat timing in function mode
+read setup -23.7 ps and hold -1.7 ps at SS, hold -3.8 ps at FF, and passed
+at TT.
 
-Decision: the hold margin was dropped (commit e44cfab), the 250 ps slew
-limit kept, and port hold left to the ECO stage (run R18 builds the top
-so).
+The whole run ended in SIGNOFF FAIL, 24 passed: clocks failed (not
+pending) and so did record (setup slack +34.8 ps against the +1.4 ps
+recorded); slack, electrical and levels open; DRC, LVS, routing, IR drop,
+power, gate-level simulation, mutants and coverage passed.
+
+Decision: the hold margin was dropped (commit e44cfab) and the slew limit
+tried alone in run R18; after R18 both were dropped (commit afc9f33).

@@ -54,6 +54,22 @@ change comments, documents and the ECO stage (out of the chain), and drop
 an unused setting from both levels' `setup.tcl`, which makes a build in
 an existing folder run again from synthesis.
 
+Runs R16 to R18 (this session's, flow at commits 4266413 to afc9f33)
+rebuilt the partition once more with R14's figures (detailed routing in
+76 minutes), tried the reworked ECO stage on it and tried two margins in
+the top's flow SDC. The partition ECO (R17, out of the chain) took setup
+from -27.4 to -2.6 ps and slews from 103 pins to 9, its detailed route
+converged to no marker in 93 minutes, but hold stayed at -6.1 ps and
+register clock-pin slews rose to 102.3 ps because the trial also resized
+clock buffers, which the stage no longer does. The top's margins (R16: a
+25 ps port hold margin and a 250 ps slew limit; R18: the slew limit alone)
+took port hold to -2.4 and -6.6 ps at FF and slews to 14 and 6 pins, but
+both put the ingress capture registers' clock 96 to 105 ps after the mean
+and fail sign-off's clocks check, which R15 passed; the top's flow SDC is
+back to R15's. The committed flow is therefore R15's at both levels plus
+the reworked ECO stage, out of the chain, and the figures below are R14's
+(partition) and R15's (top) unless a row says otherwise.
+
 ![Placed top level: four partition copies around the central arm, route tables at its ends](doc/pictures/serchio_hn_placed.png)
 
 The picture shows the placed top level of run R04 (commit 1781a5f): the four
@@ -83,16 +99,16 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -27.4 ps at SS on extracted parasitics (10 endpoints miss; -629.2 ps in R10); top +31.2 ps on R14's partition views; flat -626.7 ps at SS with R10's partition | partition: R14 sign-off run at 4469698; top: R15 sign-off run at 00e01fd; flat timing R11 |
+| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -27.4 ps at SS on extracted parasitics (10 endpoints miss; -629.2 ps in R10); top +31.2 ps on R14's partition views; flat -23.7 ps at SS with R14's partition (R16 and R18 tops); partition ECO trial -2.6 ps | partition: R14 sign-off run at 4469698; top: R15 sign-off run at 00e01fd; flat timing R16, R18; ECO R17 |
 | scan shift | 100 MHz | flat setup +3,425.6 ps at SS; hold -54.6 ps (SS) and -48.4 ps (FF) inside the partition's walk registers | flat timing R11 |
 | uncertainty | 35 ps setup, 10 ps hold | in every mode's SDC | early sign-off, bd70902 |
 | request and response budgets | 470 ps outside | constrained at the mean clock arrival (rst_n from the ideal edge) | early sign-off, bd70902 |
 | AHB-Lite budget | 647 ps outside | constrained at the mean clock arrival | early sign-off, bd70902 |
 | partition budgets | 50% of the period outside | 588 ps in the partition's configuration | early sign-off, bd70902 |
-| insertion delay | at most 595 ps | 524.6 ps to the latest sink of either level, slow corner, final views | clock report R11 |
-| skew | at most 100 ps | 136.1 ps over 39,309 sinks of both levels (miss), the latest being bank 3's read clock pins and the ingress capture registers | clock report R11 |
-| tap spread | at most 20 ps | 0.5 ps | clock report R11 |
-| hold | met at FF | partition -3.8 ps at FF in both modes (25 endpoints; -92.0 ps in R10); top -15.3 ps at FF (29 endpoints) and -15.1 ps at SS; flat -91.1 ps at FF with R10's partition; no ECO ran | R14 (partition) and R15 (top) sign-off runs, flat timing R11 |
+| insertion delay | at most 595 ps | R15: 228.6 to 307.3 ps at FF (its slow corner did not finish); R11: 524.6 ps at SS; trials R16 and R18: 513.8 and 503.1 ps at SS | clock reports R11, R15, R16, R18 |
+| skew | at most 100 ps | R15: 78.7 ps at FF (slow corner not finished); R11: 136.1 ps at SS (miss); trials R16 and R18: 149.8 and 139.9 ps at SS (miss), the ingress capture registers latest | clock reports R11, R15, R16, R18 |
+| tap spread | at most 20 ps | 0.6 ps at FF (R15); 0.5 ps (R11); 0.8 and 0.3 ps (R16, R18) | clock reports R11, R15, R16, R18 |
+| hold | met at FF | partition -3.8 ps at FF in both modes (25 endpoints; -92.0 ps in R10); top -15.3 ps at FF (29 endpoints) and -15.1 ps at SS; flat -3.8 ps at FF with R14's partition (R16, R18 tops); partition ECO trial -6.1 ps at FF, out of the chain | R14 (partition) and R15 (top) sign-off runs, flat timing R16 and R18, ECO R17 |
 | hold buffers | under 10% of cell area | 3.20% of the partition's cell area (3,892 buffers), 1.65% of the top's (777) | make check-targets, R10 and R11 |
 | SLVT share | at most 28% of cells | 18.45% of the partition's cells, 16.16% of the top's | make check-targets, R10 and R11 |
 | partition utilization | 52% | 54.7% after global routing (flow report, R14); 54.41% by make check-targets (R10) (miss) | R14, R10 |
@@ -124,11 +140,12 @@ Closed:
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Partition timing (R14): setup -27.4 ps at SS on bank 3's write data, whose logic still stands east of the pool; hold -3.8 ps at FF on scan shift paths; slews to 0.423 ns on 103 pins; 32 clock pins of the window's slot registers at up to 72.8 ps slew at TT. No ECO ran.
+- Partition timing (R14, rebuilt unchanged in R16): setup -27.4 ps at SS on bank 3's write data, whose logic still stands east of the pool; hold -3.8 ps at FF on scan shift paths; slews to 0.423 ns on 103 pins; 32 clock pins of the window's slot registers at up to 72.8 ps slew at TT. The ECO trial R17 (out of the chain) reached setup -2.6 ps, hold -6.1 ps, 9 slew pins, but 56 clock pins to 102.3 ps, since it also resized clock buffers.
 - Top (R15 whole sign-off run at 00e01fd): routing, LVS, DRC and clocks pass (the R11 pin shorts, H-tree widths and port skew are gone); hold -15.3 ps at FF (29 endpoints, request flit ports to the ingress capture registers) and -15.1 ps at SS (scan_in[17]); 64 pins over 0.32 ns slew at SS, to 0.493 ns; the record check fails until the top runs again with `--record`; no ECO ran.
-- `make signoff` from a clean checkout (R14, then R15 at 00e01fd) builds both levels to GDS and the views and runs both whole sign-off runs; in R15 the own checks (flat timing, clock report, target checks) did not finish before landing, so their figures remain R11's.
-- The ECO stage (`flow/lib/eco.tcl`) is out of the chain. On R11's routed top it now keeps the unchanged wires and repaired hold from -18.2 to +5.0 ps at the fast corner with 95 buffers, but its detailed route kept 457 markers after two rounds and stopped on DRT-0206 at 12 west-edge port nets.
-- Clock skew over all sinks of both levels: 136.1 ps on the final views (R11), against 100 ps.
+- `make signoff` from a clean checkout (R14, then R15 at 00e01fd) builds both levels to GDS and the views and runs both whole sign-off runs; in R15 the own checks (flat timing, clock report, target checks) did not finish before landing. R16 and R18 ran the flat timing and clock report on trial tops (skew 149.8 and 139.9 ps at SS, miss); the target checks (hold buffers, SLVT, channels) remain R11's.
+- The ECO stage (`flow/lib/eco.tcl`) is out of the chain. It now repairs at the slow, typical and fast corners (slews, setup, hold, with placed cells locked), routes in a session of its own that is restarted on DRT-1231, and reports register clock-pin slews without resizing their drivers. On R16's partition (R17) its route converged to no marker in 93 minutes; it has not yet run in its present form, nor on the top.
+- Top flow margins: a 25 ps port hold margin and a 250 ps slew limit in the top's flow SDC (R16, R18) improved port hold and slews but failed the clocks check (ingress capture registers 96 to 105 ps after the mean); dropped.
+- Clock skew over all sinks of both levels: 136.1 ps at SS on the final views (R11), 139.9 and 149.8 ps at SS on the trial tops of R16 and R18, against 100 ps; R15 read 78.7 ps at FF before its run was cut short.
 - Partition utilization: 54.7% at global routing in R14 (54.41% in R10) against 52%; the outline's allowance for repair and hold buffers is too small.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
