@@ -546,7 +546,8 @@ repairs slews, setup (5 ps margin) and hold (5 ps margin) with the slow,
 typical and fast corners loaded, routes the changed nets in a session of
 its own, which the repair session starts again after taking away the wires
 of any net whose pin the router finds without an access point
-(DRT-1231), and reports register clock-pin slews at TT. The resizer warns
+(DRT-1231; no run has met that case yet), and reports register
+clock-pin slews at TT. The resizer warns
 that it has no estimated parasitics (EST-0027) and judges the nets that it
 changes on wire-load models until they are routed, so its figures after
 repair are estimates; the stage's own report after routing comes from a

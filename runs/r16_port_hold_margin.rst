@@ -37,6 +37,15 @@ and the detailed route, on port paths whose repair the router's estimates
 had judged just met. The same top had 87 pins over 0.32 ns of slew at SS,
 worst 0.41 ns on long nets across the partitions and on port nets.
 
+The reworked ECO stage was tried on that exploratory top at 3 threads.
+Its first attempt stopped in the route session, which read no Liberty
+(fixed before commit 17005dd). The second repaired 19 slews with 17
+buffers and inserted 250 hold buffers, and its route session left 2,361
+markers after the first pass and 1,902 a third of the way through the
+next round; it was stopped there by hand, since three routers side by
+side were near the machine's memory (the top's own route was killed by
+the out-of-memory killer at about that time, see below).
+
 Top with the margins
 ====================
 

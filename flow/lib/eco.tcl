@@ -3,14 +3,14 @@
 # Timing and slew ECO on the routed database of either level
 # ============================================================================
 
-# The stage runs in four kinds of session, each an OpenROAD process of its
+# The stage runs in three kinds of session, each an OpenROAD process of its
 # own, chosen by ECO_STEP:
 #
 #   (unset)   repair: reads the routed database and its extracted SPEF,
-#             repairs slews, setup and hold with placed
-#             cells locked, and routes the changed nets globally into
-#             5_3_eco_grt.odb; then starts the sessions below and reports
-#             the slack on the new routing
+#             repairs slews, setup and hold with placed cells locked, and
+#             routes the changed nets globally into 5_3_eco_grt.odb; then
+#             starts the sessions below and reports the slack and the
+#             register clock-pin slews on the new routing
 #   extract   extracts a routed database into a SPEF
 #   route     detailed routing of 5_3_eco_grt.odb into 5_3_eco.odb
 #
@@ -104,8 +104,8 @@ if {[info exists abstract_liberty(slow)]} {
 set eco_setup_margin 5
 set eco_hold_margin  5
 # Sign-off's limit on register clock-pin slew at the typical corner
-# (ASAP7: 60 ps), with 3 ps kept back, in ps as the timer reports it
-set eco_clock_slew_limit 57.0
+# (ASAP7), in ps as the timer reports it
+set eco_clock_slew_limit 60.0
 
 flow_read_lefs
 flow_read_liberty $eco_corners
@@ -126,7 +126,7 @@ proc eco_report_slack {stage} {
   }
 }
 
-# Runs a session of this script and stops on its failure.
+# Runs a session of this script and returns 1 if it failed.
 proc eco_session {step log args} {
   set command [list env ECO_STEP=$step {*}$args [info nameofexecutable] -no_init -exit]
   if {[info exists ::env(THREADS)]} { lappend command -threads $::env(THREADS) }
@@ -189,9 +189,9 @@ foreach inst [$block getInsts] {
 # the partition's window and routed their nets again: the worst slew rose
 # from 72.8 to 102.3 ps at TT and the pins over the limit from 32 to 56,
 # so the clock nets are left as the tree stage built and routed them.
-proc eco_clock_slew_drivers {} {
+proc eco_clock_slew_report {stage} {
   set scenes [sta::find_scenes typical]
-  set drivers [dict create]
+  set over 0
   set worst 0
   foreach pin [sta::all_registers -clock_pins] {
     set vertex [lindex [$pin vertices] 0]
@@ -202,17 +202,12 @@ proc eco_clock_slew_drivers {} {
       set slew [expr {max($slew, $text)}]
     }
     set worst [expr {max($worst, $slew)}]
-    if {$slew <= $::eco_clock_slew_limit} continue
-    set net [$pin net]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      dict lappend drivers [$driver instance] [get_full_name $pin]
-    }
+    if {$slew > $::eco_clock_slew_limit} { incr over }
   }
-  return [list $drivers $worst]
+  puts [format "eco: %-6s %d register clock pin(s) over %.0f ps at the typical corner, worst %.1f ps" \
+    $stage $over $::eco_clock_slew_limit $worst]
 }
-lassign [eco_clock_slew_drivers] clock_drivers worst_clock_slew
-puts [format "eco: %d clock driver(s) with sinks over %.0f ps at the typical corner, worst %.1f ps" \
-  [dict size $clock_drivers] $eco_clock_slew_limit $worst_clock_slew]
+eco_clock_slew_report before
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -329,7 +324,5 @@ if {[eco_session extract $out_dir/5_3_eco_extract_after.log ECO_DB=$out_dir/5_3_
 }
 eco_read_spef $spef_after
 eco_report_slack after
-lassign [eco_clock_slew_drivers] clock_drivers worst_clock_slew
-puts [format "eco: after, %d clock driver(s) with sinks over %.0f ps at the typical corner, worst %.1f ps" \
-  [dict size $clock_drivers] $eco_clock_slew_limit $worst_clock_slew]
+eco_clock_slew_report after
 flow_report_stage 5_3_eco

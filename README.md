@@ -54,7 +54,7 @@ change comments, documents and the ECO stage (out of the chain), and drop
 an unused setting from both levels' `setup.tcl`, which makes a build in
 an existing folder run again from synthesis.
 
-Runs R16 to R18 (this session's, flow at commits 4266413 to afc9f33)
+Runs R16 to R18 (flow at commits 4266413 to afc9f33)
 rebuilt the partition once more with R14's figures (detailed routing in
 76 minutes), tried the reworked ECO stage on it and tried two margins in
 the top's flow SDC. The partition ECO (R17, out of the chain) took setup
