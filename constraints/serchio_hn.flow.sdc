@@ -37,13 +37,25 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Implementation margin, in this file only. Repair at global routing judges
+# the input-port paths on the router's estimates, and after detailed
+# routing their hold fell by 7 to 15 ps (run R15: -15.3 ps at FF from the
+# request flit ports to the ingress capture registers, -15.1 ps at SS from
+# scan_in[17]). Hold on the input ports is therefore repaired against data
+# that may change 25 ps before the mean clock arrival. With this margin
+# and a 250 ps slew limit beside it (run R16) those misses fell to -2.4 ps
+# at FF and -6.1 ps at SS; the slew limit alone (R18) left -6.6 and
+# -12.8 ps and failed the clocks check as R16 did, so it stays out. The
+# mode SDCs that sign-off reads keep a minimum input delay of 0.
+set input_hold_margin 25
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # AHB-Lite, from across the die
 set ahb_budget 647
 set_input_delay  {*}$outside -max $ahb_budget [get_ports -filter "direction == input" ahb_*]
-set_input_delay  {*}$outside -min 0           [get_ports -filter "direction == input" ahb_*]
+set_input_delay  {*}$outside -min -$input_hold_margin [get_ports -filter "direction == input" ahb_*]
 set_output_delay {*}$outside -max $ahb_budget [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$outside -min 0           [get_ports -filter "direction == output" ahb_*]
 
@@ -52,7 +64,7 @@ set link_budget 470
 set link_inputs  [get_ports -filter "direction == input && name !~ ahb_* && name != clk && name != rst_n" *]
 set link_outputs [get_ports -filter "direction == output && name !~ ahb_*" *]
 set_input_delay  {*}$outside -max $link_budget $link_inputs
-set_input_delay  {*}$outside -min 0            $link_inputs
+set_input_delay  {*}$outside -min -$input_hold_margin $link_inputs
 set_output_delay {*}$outside -max $link_budget $link_outputs
 set_output_delay {*}$outside -min 0            $link_outputs
 

@@ -126,17 +126,20 @@ sign-off helper ``at_mean_arrival``. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF at both levels. Every minimum
 delay in the mode files is 0.
 
-Two implementation margins in the top's flow file alone were tried and
-dropped: a minimum input delay of -25 ps, so that hold repair pads the
-port paths beyond sign-off, and a 250 ps slew limit in place of the kit's
-320 ps (run R16 with both, run R18 with the slew limit alone). Both runs took the top's hold from -15.3 ps to
--2.4 and -6.6 ps at FF and its slews over the limit from 64 pins to 14 and
-6, but in both the ingress capture registers' clock arrived 96 to 105 ps
-after the mean arrival, against sign-off's 59 ps, with one of their clock
-pins at 143 to 152 ps of slew at TT, where R15 had passed. Both runs share
-the placement that the slew limit gave, which is where the two part from
-R15. The flow file therefore keeps the mode files' budgets and the kit's
-limit, and port hold and slews are left to the ECO stage.
+The top's flow file alone carries one implementation margin: a minimum
+input delay of -25 ps on every input port but ``clk`` and ``rst_n``, so
+that hold repair pads the port paths beyond sign-off. Detailed routing
+took R15's port paths 7 to 15 ps below the hold that global routing had
+repaired. Run R16 tried the margin together with a 250 ps slew limit in
+place of the kit's 320 ps, and run R18 the slew limit alone: hold at FF
+went from -15.3 ps to -2.4 and -6.6 ps, and slews over the limit from
+64 pins to 14 and 6, but in both the ingress capture registers' clock
+arrived 96 to 105 ps after the mean arrival, against sign-off's 59 ps,
+with one of their clock pins at 143 to 152 ps of slew at TT, where R15
+had passed. Both runs share the placement that the slew limit gave, so
+the slew limit stays out, slews are left to the repair margins of the
+global route stage and to the ECO stage, and the hold margin is back
+alone (run R26 is its first run without the slew limit).
 
 ============== ======================================== ============ =========
 Level          Ports                                    func (max)   shift

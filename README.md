@@ -164,7 +164,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 - Top (R15 whole sign-off run at 00e01fd): routing, LVS, DRC and clocks pass (the R11 pin shorts, H-tree widths and port skew are gone); hold -15.3 ps at FF (29 endpoints, request flit ports to the ingress capture registers) and -15.1 ps at SS (scan_in[17]); 64 pins over 0.32 ns slew at SS, to 0.493 ns; the record check fails until the top runs again with `--record`; no ECO ran.
 - `make signoff` from a clean checkout (R14, then R15 at 00e01fd) builds both levels to GDS and the views and runs both whole sign-off runs; in R15 the own checks (flat timing, clock report, target checks) did not finish before landing. R16 and R18 ran the flat timing and clock report on trial tops (skew 149.8 and 139.9 ps at SS, miss); the target checks (hold buffers, SLVT, channels) remain R11's.
 - The ECO stage (`flow/lib/eco.tcl`) is out of the chain: no run of it has improved every figure of the partition (table above; R22 met setup and the clock-pin slew limit but took hold to -25.4 ps at FF), and none has finished on the top.
-- Top flow margins: a 25 ps port hold margin and a 250 ps slew limit in the top's flow SDC (R16, R18) improved port hold and slews but failed the clocks check (ingress capture registers 96 to 105 ps after the mean); dropped.
+- Top flow margins: a 25 ps port hold margin and a 250 ps slew limit in the top's flow SDC (R16, R18) improved port hold and slews but failed the clocks check (ingress capture registers 96 to 105 ps after the mean), which came with the slew limit (R18 had it alone). The slew limit stays out; the hold margin is back alone in the top's flow SDC and has not yet run (R26 is to be its first run).
 - Clock skew over all sinks of both levels: 136.1 ps at SS on the final views (R11), 139.9 and 149.8 ps at SS on the trial tops of R16 and R18, against 100 ps; R15 read 78.7 ps at FF before its run was cut short.
 - Partition utilization: 54.7% at global routing in R14 (54.41% in R10) against 52%. The outline now carries a 6% repair allowance, which gave 52.3% at global routing in R25; no partition of that outline has been routed or judged by `make check-targets` yet.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
