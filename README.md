@@ -64,6 +64,13 @@ commit 4266413 (R16) gave R14's figures exactly, and so did R23 (commit
 | R24 | a7e3a11, leaf clock split and slew margins | no clock pin over 60 ps on the router's parasitics (worst 55.2 ps); global routing ended at -19.0 ps setup and -23.4 ps hold, because its hold repair stopped after 10 buffers (RSZ-0066) where a scratch session on the same database repaired all of them; hence the second hold round. Its detailed routing had 99 markers left after 9 rounds when this README was written, and its result is lost with the session |
 | R25 | R24's flow with a 6% repair allowance, 3 threads | outline 131.760 x 153.360 um, 52.3% at global routing (R14: 54.7%), setup +0.1 ps, hold -12.1 ps (the same stall); the top floorplan on its abstract gives a 319.14 um die with a 55.62 um arm |
 
+### Runs R26 and R27 (this flow, from a clean clone)
+
+| Run | Commit, change | Result |
+|---|---|---|
+| R26 | ccf37b2 (partition) and abfabae (top), `make signoff THREADS=12` from an empty build folder | partition through global routing: 52.3%, setup +0.1 ps, hold +0.046 ps at FF; the second hold round mended the two endpoints that the first left at -12.1 ps. Its detailed route had 150 markers after round 6 at 17:23; later figures are in its record when they exist |
+| R27 | abfabae, top trial on R26's global-route partition views, 3 threads | first top on the 319.14 um die and with the 25 ps input-port hold margin alone: 998 hold buffers at the tree, +19.7 ps setup and hold met against the margin at global routing, taps within 0.5 ps; in detailed routing (720 markers after round 1) |
+
 `make signoff` now runs the partition's sign-off beside the top's flow and
 the own checks beside the top's sign-off run, and passes `--record` to
 both whole runs; it has not run to its end at these commits.
