@@ -18,7 +18,7 @@ The sign-off figures below come from the flow of commits 4469698
 (partition) and 00e01fd (top), with the final stage reading the detailed
 route; the ECO stage is out of the chain. Since then the committed flow
 has changed in the ways below, which no routed build has yet carried to
-sign-off (runs R23 to R25, this section's last part):
+sign-off (runs R23 to R27, below):
 
 - the partition's clock tree stage splits every leaf clock net of more
   than 15 sinks before repair (commit a7e3a11);
@@ -28,6 +28,8 @@ sign-off (runs R23 to R25, this section's last part):
 - the partition outline carries a 6% repair allowance, which makes it
   131.760 x 153.360 um and the die 319.14 um square (commit 1b8d7e1; the
   floorplan check's placement window follows it).
+- the top's flow SDC repairs input-port hold with a 25 ps margin
+  (commit abfabae; the mode SDCs keep a minimum input delay of 0).
 
 The runs whose records are in `runs/`:
 
