@@ -27,7 +27,7 @@ sign-off (runs R23 to R27, below):
   (f44c92a);
 - the partition outline carries a 6% repair allowance, which makes it
   131.760 x 153.360 um and the die 319.14 um square (commit 1b8d7e1; the
-  floorplan check's placement window follows it).
+  floorplan check's placement window follows it);
 - the top's flow SDC repairs input-port hold with a 25 ps margin
   (commit abfabae; the mode SDCs keep a minimum input delay of 0).
 
