@@ -42,7 +42,7 @@ R23   lock_partition global route     8      0.0        0.0          -0.5    0  
 R24   lock_partition global route     8      -19.0      -43.3        -23.4   0          --     9,066        r24_leaf_split_slew_margin.rst
 R25   lock_partition global route     8      +0.1       0.0          -12.1   0          --     9,048        r25_repair_allowance.rst
 R26   lock_partition global route     8      +0.1       0.0          +0.0    0          --     9,048        r26_clean_make_signoff.rst
-R27   serchio_hn     global route     8      +19.7      0.0          +0.2    0          --     3,710        r27_top_trial_grt_views.rst
+R27   serchio_hn     final (trial)    8      +17.0      0            -1.5    0          0      3,710        r27_top_trial_grt_views.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -65,6 +65,7 @@ before its detailed route, and R20 after its first pass. R21's and R22's
 slacks come from the ECO stage's own extraction after its route. R23's to
 R25's come from the global route stage's own report after its repair, on
 the router's parasitics (hold at FF), and their areas are its cell areas
-with taps; R23 was stopped in detailed routing. R26's and R27's come
-from the same report; R27's hold is against the top's 25 ps input-port
-hold margin, and its partition views come from R26's global route.
+with taps; R23 was stopped in detailed routing. R26's come
+from the same report. R27's slacks come from sign-off's slack check on
+the trial's final database, whose partition views come from R26's global
+route; its area is the global route stage's.

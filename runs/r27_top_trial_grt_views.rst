@@ -47,4 +47,41 @@ two hold rounds inserted 54 and 1 buffers for 46 and 1 endpoints, ending at
 sign-off's budget).
 
 Detailed routing on 3 threads, beside R26's partition route on 12, left
-7,623 markers after round 0 and 720 after round 1.
+7,623 markers after round 0, 720 after round 1 and none after round 17,
+in 9,038 s. The final stage (164 s) read +17.0 ps setup.
+
+Sign-off of the trial
+=====================
+
+``signoff run signoff/serchio_hn.toml --only slack,clocks,electrical -j 3``
+in the scratch clone, with its own output folder, on the trial's final
+database and the global-route partition views:
+
+====================== ================================ ================================
+Item                   R15 (first outline, no margin)   R27 (trial)
+====================== ================================ ================================
+setup, SS              +31.2 ps                         +17.0 ps
+hold                   -15.3 ps at FF (29 endpoints,    -1.5 ps at FF (4 endpoints, in
+                       port paths), -15.1 ps at SS      both modes: egress crossbar lane
+                                                        5's input buffer, QN to the next
+                                                        bit's SI); every port path met
+slews over 0.32 ns     64 pins at SS, to 0.493 ns       2 pins at SS, to 0.348 ns
+                                                        (``_20275_/A``, ``output2774/Y``)
+clocks                 pass                             fail: one register clock pin at
+                                                        71.7 ps at TT
+                                                        (``u_request_crossbar
+                                                        .lane_request[46]``, at most 60)
+====================== ================================ ================================
+
+What it decided
+===============
+
+* The 25 ps input-port hold margin, without the slew limit, mends the
+  port hold misses of R15 (every port path met) and leaves 4 internal
+  scan endpoints at -1.5 ps; the margin stays in the top's flow SDC.
+* The global route stage's 20% slew margins took the top's slew misses
+  from 64 pins to 2.
+* A new clock-pin slew miss appeared on one request crossbar register;
+  its leaf net was not read before this record was written. The figures
+  are on views of a partition that was not yet routed, so R26's top must
+  confirm them.

@@ -70,8 +70,8 @@ commit 4266413 (R16) gave R14's figures exactly, and so did R23 (commit
 
 | Run | Commit, change | Result |
 |---|---|---|
-| R26 | ccf37b2 (partition) and abfabae (top), `make signoff THREADS=12` from an empty build folder | partition through global routing: 52.3%, setup +0.1 ps, hold +0.046 ps at FF; the second hold round mended the two endpoints that the first left at -12.1 ps. Its detailed route had 150 markers after round 6 at 17:23; later figures are in its record when they exist |
-| R27 | abfabae, top trial on R26's global-route partition views, 3 threads | first top on the 319.14 um die and with the 25 ps input-port hold margin alone: 998 hold buffers at the tree, +19.7 ps setup and hold met against the margin at global routing, taps within 0.5 ps; in detailed routing (720 markers after round 1) |
+| R26 | ccf37b2 (partition) and abfabae (top), `make signoff THREADS=12` from an empty build folder | partition through global routing: 52.3%, setup +0.1 ps, hold +0.046 ps at FF; the second hold round mended the two endpoints that the first left at -12.1 ps. Its detailed route had 139 markers after round 9 at 18:10, and was still running when this README was written |
+| R27 | abfabae, top trial on R26's global-route partition views, 3 threads | first top on the 319.14 um die and with the 25 ps input-port hold margin alone; routed with no marker. Sign-off's slack, clocks and electrical checks on it: setup +17.0 ps, hold -1.5 ps at FF on 4 internal scan endpoints (every port path met; R15: -15.3 ps), 2 pins over 0.32 ns slew (R15: 64), one register clock pin at 71.7 ps at TT (clocks fail, where R15 passed) |
 
 `make signoff` now runs the partition's sign-off beside the top's flow and
 the own checks beside the top's sign-off run, and passes `--record` to
