@@ -81,7 +81,16 @@ What it decided
   scan endpoints at -1.5 ps; the margin stays in the top's flow SDC.
 * The global route stage's 20% slew margins took the top's slew misses
   from 64 pins to 2.
-* A new clock-pin slew miss appeared on one request crossbar register;
-  its leaf net was not read before this record was written. The figures
-  are on views of a partition that was not yet routed, so R26's top must
-  confirm them.
+* A new clock-pin slew miss appeared on one request crossbar register,
+  ``u_request_crossbar.lane_request[46]``. Read on the clock tree
+  stage's database, its clock net ``clknet_6_14_0_top_clock_root_clk`` is
+  not a leaf: its BUFx12 drives 15 leaf buffers (BUFx8) and this one
+  register, which the tree builder hung on the upper level, so the
+  register sits on a net spread over the area of 15 leaves. A split of
+  leaf nets of more than 15 registers, as the partition's stage makes, was
+  tried on this top's placement and split no net: of the top's clock
+  nets only two have more than 15 sinks (16 and 19), and neither is a
+  leaf, so it is not in the flow. The cause
+  wants a register taken off a non-leaf clock net, which no stage does yet.
+* The figures are on views of a partition that was not yet routed, so
+  R26's top must confirm them.
