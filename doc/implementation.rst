@@ -512,6 +512,17 @@ buffers after that root bring the mean arrival of the top's registers to
 the tap arrival plus the midpoint of the partition's own clock-tree path,
 which the script reads from the partition's Liberty view.
 
+The tree builder may hang a register on an upper-level net beside that
+net's buffers, where the net's wire spans all its branches. In run R27 it
+did so with two registers, and sign-off read one of them
+(``u_request_crossbar.lane_request[46]``, beside 15 leaf buffers on a
+BUFx12 net) at 71.7 ps of clock-pin slew at TT, against at most 60. After
+the build the stage therefore moves each such register to the nearest
+buffer's net a level down, where its siblings are
+(``clock_move_registers_to_leaves`` in ``flow/lib/eco_clock.tcl``), before
+the memory gates join and the delay buffers go in. The partition's tree
+has no such register (R26's clock tree stage).
+
 7.3 Routing, ECO and final files
 --------------------------------
 

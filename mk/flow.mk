@@ -158,7 +158,8 @@ $(TOP)/3_place.odb: $(TOP)/3_place.stamp
 	$(call run_step,serchio_hn,BLOCK=serchio_hn $(OPENROAD_RUN) flow/lib/resize.tcl)
 
 $(TOP)/4_cts.stamp: $(TOP)/3_place.odb $(PARTITION)/lock_partition_slow.lib $(PARTITION)/lock_partition_fast.lib \
-    $(LAYOUT_LIB) constraints/serchio_hn.flow.sdc flow/serchio_hn/setup.tcl flow/serchio_hn/cts.tcl FORCE
+    $(LAYOUT_LIB) constraints/serchio_hn.flow.sdc flow/serchio_hn/setup.tcl flow/serchio_hn/cts.tcl \
+    flow/lib/eco_clock.tcl FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp

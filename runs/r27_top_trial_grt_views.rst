@@ -90,7 +90,13 @@ What it decided
   leaf nets of more than 15 registers, as the partition's stage makes, was
   tried on this top's placement and split no net: of the top's clock
   nets only two have more than 15 sinks (16 and 19), and neither is a
-  leaf, so it is not in the flow. The cause
-  wants a register taken off a non-leaf clock net, which no stage does yet.
+  leaf, so it is not in the flow.
+* The top's clock tree stage now moves each register that hangs on an
+  upper-level clock net to the nearest buffer's net a level down. Run
+  again on this trial's placement (3 threads, scratch), it moved two
+  registers (``u_request_crossbar.lane_request[46]`` and
+  ``u_ingress1.capture_flit_q[65]``); the stage ended with the same setup
+  figures (-93.5 ps), 886 hold buffers for 406 endpoints (998 for 474
+  without the move) and the taps as before. That database was not routed.
 * The figures are on views of a partition that was not yet routed, so
   R26's top must confirm them.

@@ -155,3 +155,52 @@ proc clock_split_drivers {drivers prefix} {
 proc eco_split_clock_nets {pins} {
   return [clock_split_drivers [eco_clock_pin_drivers $pins] eco_clock_split]
 }
+
+# Registers that the tree builder hangs on a clock net beside clock
+# buffers sit on a net spread over the area of all that net's branches. In
+# run R27 such a register at the top (a BUFx12 net of 15 leaf buffers and
+# the register) read 71.7 ps of clock-pin slew at TT in sign-off, against
+# at most 60. Each such register moves to the output net of the nearest
+# buffer on its net, a level down, where its siblings are, and the number
+# moved is returned. Clock gates, the tree builder's dummy loads and nets
+# without buffer sinks are left alone.
+proc clock_move_registers_to_leaves {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend buffers $iterm
+      } elseif {[[[$iterm getInst] getMaster] isSequential] && ![string match ICG* $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $buffers] || ![llength $registers]} continue
+    foreach register $registers {
+      lassign [eco_iterm_location $register] x y
+      set nearest ""
+      set best 0
+      foreach buffer $buffers {
+        lassign [eco_iterm_location $buffer] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        set output [[$buffer getInst] findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {$nearest eq "" || $distance < $best} {
+          set nearest [$output getNet]
+          set best $distance
+        }
+      }
+      if {$nearest eq ""} continue
+      $register disconnect
+      $register connect $nearest
+      puts "clock leaves: [[$register getInst] getName] moved from [$net getName] to [$nearest getName]"
+      incr moved
+    }
+  }
+  return $moved
+}
