@@ -20,9 +20,11 @@ committed chain with all of these together:
 * the partition outline carries the 6% repair allowance (131.760 x
   153.360 um, die 319.14 um; commit 1b8d7e1).
 
-Before the top's stages began, the clone was brought to commit abfabae,
-which changes only the top's flow SDC (a 25 ps input-port hold margin) and
-documents; the partition's stages do not read that file.
+While the partition routed and before the top's stages began, the clone
+was brought to commit abfabae, which changes the top's flow SDC (a 25 ps
+input-port hold margin) and documents, and then to commit 1c25e1e, whose
+top clock tree stage moves registers off upper-level clock nets; the
+partition's stages read neither change.
 
 Partition
 =========

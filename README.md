@@ -29,7 +29,10 @@ sign-off (runs R23 to R27, below):
   131.760 x 153.360 um and the die 319.14 um square (commit 1b8d7e1; the
   floorplan check's placement window follows it);
 - the top's flow SDC repairs input-port hold with a 25 ps margin
-  (commit abfabae; the mode SDCs keep a minimum input delay of 0).
+  (commit abfabae; the mode SDCs keep a minimum input delay of 0);
+- the top's clock tree stage moves registers that the tree builder hangs
+  on upper-level clock nets to the nearest leaf (commit 1c25e1e; tried
+  on R27's placement through the tree stage only).
 
 The runs whose records are in `runs/`:
 
