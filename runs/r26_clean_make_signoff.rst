@@ -59,6 +59,16 @@ Detailed routing
 ================
 
 The partition's detailed route started at 14:16 on 12 threads, with the
-top trial R27 routing beside it on 3: markers after rounds 0 to 6 were
-24,684, 5,189, 4,086, 746, 382, 222 and 150 (round 6 ended at 17:23).
-Round 2 alone took about an hour. The router held 23.3 GB.
+top trial R27 routing beside it on 3 until 17:50: markers after rounds
+0 to 12 were 24,684, 5,189, 4,086, 746, 382, 222, 150, 145, 145, 139,
+111, 42 and 40 (round 12 ended at about 19:00). Round 2 alone took about
+an hour, and each later round about 20 minutes. The router held 23.3 GB.
+R24's route had 99 markers after round 9, in about three hours.
+
+The route had not ended when the session's work was landed, so R26 has no
+routed partition, no final stage and no sign-off run; they end with the
+session. The whole ``make signoff`` takes longer than a session on this
+machine at 12 threads (the partition alone reached its detailed route
+after 1.5 hours and spent more than 4.7 hours there), so the next run of
+the chain should start from a build folder that keeps its stages, or the
+detailed route needs to take less time.

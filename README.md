@@ -73,7 +73,7 @@ commit 4266413 (R16) gave R14's figures exactly, and so did R23 (commit
 
 | Run | Commit, change | Result |
 |---|---|---|
-| R26 | ccf37b2 (partition) and abfabae (top), `make signoff THREADS=12` from an empty build folder | partition through global routing: 52.3%, setup +0.1 ps, hold +0.046 ps at FF; the second hold round mended the two endpoints that the first left at -12.1 ps. Its detailed route had 139 markers after round 9 at 18:10, and was still running when this README was written |
+| R26 | ccf37b2 (partition) and abfabae (top), `make signoff THREADS=12` from an empty build folder | partition through global routing: 52.3%, setup +0.1 ps, hold +0.046 ps at FF; the second hold round mended the two endpoints that the first left at -12.1 ps. Its detailed route had 40 markers after round 12 at about 19:00 (4.7 hours in), and had not ended when this README was written, so R26 has no routed partition, final stage or sign-off run |
 | R27 | abfabae, top trial on R26's global-route partition views, 3 threads | first top on the 319.14 um die and with the 25 ps input-port hold margin alone; routed with no marker. Sign-off's slack, clocks and electrical checks on it: setup +17.0 ps, hold -1.5 ps at FF on 4 internal scan endpoints (every port path met; R15: -15.3 ps), 2 pins over 0.32 ns slew (R15: 64), one register clock pin at 71.7 ps at TT (clocks fail, where R15 passed) |
 
 `make signoff` now runs the partition's sign-off beside the top's flow and
@@ -174,7 +174,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 
 - Partition timing (R14, rebuilt unchanged in R16): setup -27.4 ps at SS on bank 3's write data, whose logic still stands east of the pool; hold -3.8 ps at FF on scan shift paths; slews to 0.423 ns on 103 pins; 32 clock pins of the window's slot registers at up to 72.8 ps slew at TT, because their 11 leaf clock nets run mostly on M2 and M3 (R20). The ECO runs (out of the chain) are summed up above. The clock tree stage now splits those leaf nets and global routing repairs slews with margins (R24, not yet signed off).
 - Top (R15 whole sign-off run at 00e01fd): routing, LVS, DRC and clocks pass (the R11 pin shorts, H-tree widths and port skew are gone); hold -15.3 ps at FF (29 endpoints, request flit ports to the ingress capture registers) and -15.1 ps at SS (scan_in[17]); 64 pins over 0.32 ns slew at SS, to 0.493 ns; the record check fails until the top runs again with `--record`; no ECO ran.
-- `make signoff` from a clean checkout (R14, then R15 at 00e01fd) builds both levels to GDS and the views and runs both whole sign-off runs; in R15 the own checks (flat timing, clock report, target checks) did not finish before landing. R16 and R18 ran the flat timing and clock report on trial tops (skew 149.8 and 139.9 ps at SS, miss); the target checks (hold buffers, SLVT, channels) remain R11's.
+- `make signoff` from a clean checkout (R14, then R15 at 00e01fd) builds both levels to GDS and the views and runs both whole sign-off runs; in R15 the own checks (flat timing, clock report, target checks) did not finish before landing. R16 and R18 ran the flat timing and clock report on trial tops (skew 149.8 and 139.9 ps at SS, miss); the target checks (hold buffers, SLVT, channels) remain R11's. R26 (from an empty build folder at 12 threads) was still in the partition's detailed route after 6.3 hours, at 40 markers, so the whole target does not fit in one session on this machine as it stands.
 - The ECO stage (`flow/lib/eco.tcl`) is out of the chain: no run of it has improved every figure of the partition (table above; R22 met setup and the clock-pin slew limit but took hold to -25.4 ps at FF), and none has finished on the top.
 - Top flow margins: a 25 ps port hold margin and a 250 ps slew limit in the top's flow SDC (R16, R18) improved port hold and slews but failed the clocks check (ingress capture registers 96 to 105 ps after the mean), which came with the slew limit (R18 had it alone). The slew limit stays out; the hold margin is back alone in the top's flow SDC and has not yet run (R26 is to be its first run).
 - Clock skew over all sinks of both levels: 136.1 ps at SS on the final views (R11), 139.9 and 149.8 ps at SS on the trial tops of R16 and R18, against 100 ps; R15 read 78.7 ps at FF before its run was cut short.
