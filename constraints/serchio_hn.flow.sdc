@@ -39,14 +39,11 @@ set_load 4 [all_outputs]
 
 # Implementation margin, in this file only. Repair at global routing judges
 # the input-port paths on the router's estimates, and after detailed
-# routing their hold fell by 7 to 15 ps (run R15: -15.3 ps at FF from the
-# request flit ports to the ingress capture registers, -15.1 ps at SS from
-# scan_in[17]). Hold on the input ports is therefore repaired against data
-# that may change 25 ps before the mean clock arrival. With this margin
-# and a 250 ps slew limit beside it (run R16) those misses fell to -2.4 ps
-# at FF and -6.1 ps at SS; the slew limit alone (R18) left -6.6 and
-# -12.8 ps and failed the clocks check as R16 did, so it stays out. The
-# mode SDCs that sign-off reads keep a minimum input delay of 0.
+# routing their hold fell by 7 to 15 ps (run R15). Hold on the input ports
+# is therefore repaired against data that may change 25 ps before the mean
+# clock arrival; the trials behind it are in the implementation notes,
+# section 2.2. The mode SDCs that sign-off reads keep a minimum input delay
+# of 0.
 set input_hold_margin 25
 
 source /opt/signoff/sdc.tcl

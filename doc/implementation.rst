@@ -139,7 +139,9 @@ with one of their clock pins at 143 to 152 ps of slew at TT, where R15
 had passed. Both runs share the placement that the slew limit gave, so
 the slew limit stays out, slews are left to the repair margins of the
 global route stage and to the ECO stage, and the hold margin is back
-alone (run R26 is its first run without the slew limit).
+alone. Its first run without the slew limit, the trial top R27, met hold
+on every port path in sign-off (-1.5 ps at FF on four internal scan
+endpoints).
 
 ============== ======================================== ============ =========
 Level          Ports                                    func (max)   shift

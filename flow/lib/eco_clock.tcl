@@ -1,7 +1,8 @@
 # ============================================================================
 # eco_clock.tcl
 # Split of leaf clock nets, by fanout in the clock tree stage and by
-# register clock-pin slew in the ECO stage
+# register clock-pin slew in the ECO stage; registers moved off upper-level
+# clock nets
 # ============================================================================
 
 # Sourced by the clock tree and ECO stages. In the partition's window, a

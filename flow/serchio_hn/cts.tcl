@@ -369,10 +369,9 @@ foreach net $htree_nets pins $htree_pins {
   }
 }
 
-# The tree builder hung two registers on upper-level nets beside their
-# buffers (run R27), where one of them read 71.7 ps of clock-pin slew at
-# TT in sign-off (at most 60). Such registers move a level down to the
-# nearest leaf before the memory gates join and the latency is balanced.
+# Registers that the tree builder hung on upper-level nets (run R27) move
+# a level down to the nearest leaf, before the memory gates join and the
+# latency is balanced.
 source flow/lib/eco_clock.tcl
 puts "cts: [clock_move_registers_to_leaves] register(s) moved from upper clock nets to leaves"
 global_connect

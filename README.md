@@ -69,11 +69,11 @@ commit 4266413 (R16) gave R14's figures exactly, and so did R23 (commit
 | R24 | a7e3a11, leaf clock split and slew margins | no clock pin over 60 ps on the router's parasitics (worst 55.2 ps); global routing ended at -19.0 ps setup and -23.4 ps hold, because its hold repair stopped after 10 buffers (RSZ-0066) where a scratch session on the same database repaired all of them; hence the second hold round. Its detailed routing had 99 markers left after 9 rounds when this README was written, and its result is lost with the session |
 | R25 | R24's flow with a 6% repair allowance, 3 threads | outline 131.760 x 153.360 um, 52.3% at global routing (R14: 54.7%), setup +0.1 ps, hold -12.1 ps (the same stall); the top floorplan on its abstract gives a 319.14 um die with a 55.62 um arm |
 
-### Runs R26 and R27 (this flow, from a clean clone)
+### Runs R26 and R27 (the flow changes above)
 
 | Run | Commit, change | Result |
 |---|---|---|
-| R26 | ccf37b2 (partition) and abfabae (top), `make signoff THREADS=12` from an empty build folder | partition through global routing: 52.3%, setup +0.1 ps, hold +0.046 ps at FF; the second hold round mended the two endpoints that the first left at -12.1 ps. Its detailed route had 40 markers after round 12 at about 19:00 (4.7 hours in), and had not ended when this README was written, so R26 has no routed partition, final stage or sign-off run |
+| R26 | ccf37b2, `make signoff THREADS=12` from an empty build folder (the clone took abfabae and 1c25e1e for the top's stages, which had not begun) | partition through global routing: 52.3%, setup +0.1 ps, hold +0.046 ps at FF; the second hold round mended the two endpoints that the first left at -12.1 ps. Its detailed route had 40 markers after round 12 at about 19:00 (4.7 hours in), and had not ended when this README was written, so R26 has no routed partition, final stage or sign-off run |
 | R27 | abfabae, top trial on R26's global-route partition views, 3 threads | first top on the 319.14 um die and with the 25 ps input-port hold margin alone; routed with no marker. Sign-off's slack, clocks and electrical checks on it: setup +17.0 ps, hold -1.5 ps at FF on 4 internal scan endpoints (every port path met; R15: -15.3 ps), 2 pins over 0.32 ns slew (R15: 64), one register clock pin at 71.7 ps at TT (clocks fail, where R15 passed) |
 
 `make signoff` now runs the partition's sign-off beside the top's flow and
@@ -176,7 +176,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 - Top (R15 whole sign-off run at 00e01fd): routing, LVS, DRC and clocks pass (the R11 pin shorts, H-tree widths and port skew are gone); hold -15.3 ps at FF (29 endpoints, request flit ports to the ingress capture registers) and -15.1 ps at SS (scan_in[17]); 64 pins over 0.32 ns slew at SS, to 0.493 ns; the record check fails until the top runs again with `--record`; no ECO ran.
 - `make signoff` from a clean checkout (R14, then R15 at 00e01fd) builds both levels to GDS and the views and runs both whole sign-off runs; in R15 the own checks (flat timing, clock report, target checks) did not finish before landing. R16 and R18 ran the flat timing and clock report on trial tops (skew 149.8 and 139.9 ps at SS, miss); the target checks (hold buffers, SLVT, channels) remain R11's. R26 (from an empty build folder at 12 threads) was still in the partition's detailed route after 6.3 hours, at 40 markers, so the whole target does not fit in one session on this machine as it stands.
 - The ECO stage (`flow/lib/eco.tcl`) is out of the chain: no run of it has improved every figure of the partition (table above; R22 met setup and the clock-pin slew limit but took hold to -25.4 ps at FF), and none has finished on the top.
-- Top flow margins: a 25 ps port hold margin and a 250 ps slew limit in the top's flow SDC (R16, R18) improved port hold and slews but failed the clocks check (ingress capture registers 96 to 105 ps after the mean), which came with the slew limit (R18 had it alone). The slew limit stays out; the hold margin is back alone in the top's flow SDC and has not yet run (R26 is to be its first run).
+- Top flow margins: a 25 ps port hold margin and a 250 ps slew limit in the top's flow SDC (R16, R18) improved port hold and slews but failed the clocks check (ingress capture registers 96 to 105 ps after the mean), which came with the slew limit (R18 had it alone). The slew limit stays out; the hold margin is back alone in the top's flow SDC (commit abfabae), and the trial top R27 met hold on every port path with it (sign-off's slack check, on views of R26's globally routed partition); no top of the chain has run with it yet.
 - Clock skew over all sinks of both levels: 136.1 ps at SS on the final views (R11), 139.9 and 149.8 ps at SS on the trial tops of R16 and R18, against 100 ps; R15 read 78.7 ps at FF before its run was cut short.
 - Partition utilization: 54.7% at global routing in R14 (54.41% in R10) against 52%. The outline now carries a 6% repair allowance, which gave 52.3% at global routing in R25; no partition of that outline has been routed or judged by `make check-targets` yet.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
