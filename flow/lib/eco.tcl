@@ -134,6 +134,37 @@ flow_read_sdc $design_sdc
 
 set block [ord::get_db_block]
 
+# The top's flow SDC gives input ports a 25 ps hold margin, which guards
+# the estimates of the stages before routing. On the routed database the
+# stage times the ports against sign-off's budget, a minimum input delay
+# of 0 from the mean clock arrival as in the mode SDCs: with the margin,
+# the trial top of run R29 read port hold 25 ps worse than sign-off did
+# and repaired ports that sign-off had passed.
+if {[info exists ::input_hold_margin] && $::input_hold_margin != 0} {
+  set_input_delay {*}[at_mean_arrival clk] -min 0 \
+    [get_ports -filter "direction == input && name != clk && name != rst_n" *]
+  puts "eco: input ports timed without the flow's $::input_hold_margin ps hold margin"
+}
+
+# Nets on the block's ports keep their wires, and so do the cells on them.
+# In run R29 the stage's first detailed route ended in DRT-0206: the
+# router's connectivity check found one input port's M6 pin not reached
+# by its net (req1_flit[74]).
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} { lappend port_nets [$net getName] }
+}
+set port_nets [lsort -unique $port_nets]
+set port_cells {}
+foreach name $port_nets {
+  foreach iterm [[$block findNet $name] getITerms] { lappend port_cells [[$iterm getInst] getName] }
+}
+set port_cells [lsort -unique $port_cells]
+set_dont_touch [get_nets $port_nets]
+set_dont_touch [get_cells $port_cells]
+puts "eco: [llength $port_nets] port net(s) and [llength $port_cells] cell(s) on them kept"
+
 proc eco_report_slack {stage} {
   foreach corner $::eco_corners {
     set scene [sta::find_scene $corner]
