@@ -43,6 +43,8 @@ R24   lock_partition global route     8      -19.0      -43.3        -23.4   0  
 R25   lock_partition global route     8      +0.1       0.0          -12.1   0          --     9,048        r25_repair_allowance.rst
 R26   lock_partition global route     8      +0.1       0.0          +0.0    0          --     9,048        r26_clean_make_signoff.rst
 R27   serchio_hn     final (trial)    8      +17.0      0            -1.5    0          0      3,710        r27_top_trial_grt_views.rst
+R28   lock_partition final (GDS)      8      -27.1      -201.7       -4.8    0          0      9,048        r28_clean_make_signoff.rst
+R28   serchio_hn     final (GDS)      8      +1.5       0            -5.5    0          0      3,710        r28_clean_make_signoff.rst
 R29   serchio_hn     final (trial)    8      +31.1      0            -3.5    0          0      3,727        r29_top_trial_register_move.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
@@ -70,4 +72,7 @@ with taps; R23 was stopped in detailed routing. R26's come
 from the same report. R27's slacks come from sign-off's slack check on
 the trial's final database, whose partition views come from R26's global
 route; its area is the global route stage's. R29's come the same way,
-on views of R28's global route.
+on views of R28's global route. R28's partition slacks come from its whole
+sign-off run (setup at SS, hold at FF), the top's setup from its final
+stage and its hold from its whole sign-off run; the areas are the global
+route stages'.

@@ -14,52 +14,46 @@ The design is **not signed off**. The RTL is frozen at commit 7abdb24.
 
 ### Where the figures come from
 
-The sign-off figures below come from the flow of commits 4469698
-(partition) and 00e01fd (top), with the final stage reading the detailed
-route; the ECO stage is out of the chain. Since then the committed flow
-has changed in the ways below, which no routed build has yet carried to
-sign-off (runs R23 to R27, below):
+**R28** is the latest `make signoff THREADS=12` from a clean clone, at
+commit f6a638a, with every flow change since R14 (the partition's leaf
+clock split, the repair margins and second hold round at global routing,
+the 6% repair allowance, the top's 25 ps input-port hold margin and the
+top's register move). Both levels routed with no marker and streamed to
+GDS (`runs/r28_clean_make_signoff.rst`):
 
-- the partition's clock tree stage splits every leaf clock net of more
-  than 15 sinks before repair (commit a7e3a11);
-- the global route stage repairs slews and loads with 20% margins
-  (a7e3a11) and runs a second hold round while any hold miss is left
-  (f44c92a);
-- the partition outline carries a 6% repair allowance, which makes it
-  131.760 x 153.360 um and the die 319.14 um square (commit 1b8d7e1; the
-  floorplan check's placement window follows it);
-- the top's flow SDC repairs input-port hold with a 25 ps margin
-  (commit abfabae; the mode SDCs keep a minimum input delay of 0);
-- the top's clock tree stage moves registers that the tree builder hangs
-  on upper-level clock nets to the nearest leaf (commit 1c25e1e; tried
-  on R27's placement through the tree stage only).
+- **Partition**: whole sign-off run SIGNOFF FAIL, 23 checks passed (DRC,
+  LVS, routing, IR drop, equivalence, rtl, gate-level simulation, bench,
+  coverage, mutants among them). Clocks failed only on its stale pending
+  row (no register clock pin over 60 ps now; the row is removed). Open:
+  setup -27.1 ps at SS (21 endpoints, the waiter pool's walk state to
+  the pool memory's address), hold -4.8 ps at FF (19 endpoints), 61
+  pins over 0.32 ns slew at SS (to 0.3815 ns). Its detailed route took
+  3.2 hours, nearly all of it around one square of clustered clock gates
+  and clock buffers in the waiter pool.
+- **Top** (on R28's partition views): setup +1.5 ps at SS in the final
+  stage; sign-off's slack check reads hold -5.5 ps at FF (11 endpoints; the
+  five worst are scan paths between registers of the ingress buffer and
+  the request crossbar), electrical 3 pins at SS to
+  0.3421 ns; clocks, routing, LVS, IR drop and the function checks pass.
+  DRC was still running when this README was written.
+- **Own checks**: the clock report met every limit at all three corners
+  (skew 82.4 ps, insertion 460.7 ps, tap spread 0.3 ps at SS); flat
+  timing read setup -23.7 ps at SS (the partition's own path) and hold
+  -5.5 ps at FF.
+- **R29** (top trial, out of the chain): the ECO stage on a routed top
+  met setup and hold in sign-off's slack check (+30.9 ps, +3.1 ps at FF)
+  and passed routing and clocks, with 3 output port slews left; it is
+  not yet in the chain (`TOP_FINAL_SOURCE` stays `5_2_route`).
 
-The runs whose records are in `runs/`:
+Earlier figures, R14 and R15 (flow at commits 4469698 and 00e01fd):
 
 - **Partition: R14** (`make signoff` from a clean checkout, flow at commit
   4469698; rebuilt with the same figures in R15 at 00e01fd and R16 at
-  4266413). Routed to GDS with no marker left by the detailed router. Its
-  whole sign-off run ends in SIGNOFF OPEN: setup -27.4 ps at SS on 10
-  endpoints (bank 3's write data), hold -3.8 ps at FF on 25 endpoints
-  (scan shift paths), slews to 0.423 ns on 103 pins, 32 register clock
-  pins at up to 72.8 ps slew at TT; DRC, LVS, IR drop, routing,
-  equivalence, gate-level simulation and the function checks pass.
-- **Top: R15** (`make signoff` from a clean clone at commit 00e01fd, on
-  R14's partition views). Its whole sign-off run ends in SIGNOFF FAIL,
-  21 passed: routing, LVS, DRC and clocks pass; hold -15.3 ps at FF and
-  -15.1 ps at SS on port paths, 64 pins over 0.32 ns slew, levels (the
-  partition is open) and the record check (the top has not been run
-  with `--record` since) are open.
-- **Own checks**: flat timing and the clock report last ran on the trial
-  tops of R16 and R18 (R14's partition), the target checks (hold buffers,
-  SLVT, channels) on R10 and R11; R15's own checks did not finish.
-
-Up to commit 8d79e8e, commits after 4469698 changed only the ECO stage
-(out of the chain), the top's flow SDC (tried and set back to R15's), the
-make files' choice of final source, an unused setting in both levels'
-`setup.tcl`, comments, documents and records. The partition rebuilt at
-commit 4266413 (R16) gave R14's figures exactly, and so did R23 (commit
-8d79e8e, on a new machine with OpenROAD 26Q2) through global routing.
+  4266413). Its whole sign-off run ended in SIGNOFF OPEN: setup -27.4 ps
+  at SS, hold -3.8 ps at FF, slews to 0.423 ns on 103 pins, 32 register
+  clock pins at up to 72.8 ps slew at TT.
+- **Top: R15** (on R14's partition views): SIGNOFF FAIL, 21 passed; hold
+  -15.3 ps at FF and -15.1 ps at SS on port paths, 64 pins over 0.32 ns.
 
 ### Runs R23 to R25 (the flow changes since commit 8d79e8e)
 
@@ -131,19 +125,19 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -27.4 ps at SS on extracted parasitics (10 endpoints miss; -629.2 ps in R10); top +31.2 ps on R14's partition views; flat -23.7 ps at SS with R14's partition (R16 and R18 tops); partition ECO trials -2.6 ps (R17) and +12.9 ps (R22, out of the chain for its hold) | partition: R14 sign-off run at 4469698; top: R15 sign-off run at 00e01fd; flat timing R16, R18; ECO R17 |
+| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -27.1 ps at SS on extracted parasitics (21 endpoints miss); top +1.5 ps on R28's partition views; flat -23.7 ps at SS; top ECO trial +30.9 ps (R29, out of the chain) | R28 sign-off runs and flat timing at f6a638a; R29 |
 | scan shift | 100 MHz | flat setup +3,425.6 ps at SS; hold -54.6 ps (SS) and -48.4 ps (FF) inside the partition's walk registers | flat timing R11 |
 | uncertainty | 35 ps setup, 10 ps hold | in every mode's SDC | early sign-off, bd70902 |
 | request and response budgets | 470 ps outside | constrained at the mean clock arrival (rst_n from the ideal edge) | early sign-off, bd70902 |
 | AHB-Lite budget | 647 ps outside | constrained at the mean clock arrival | early sign-off, bd70902 |
 | partition budgets | 50% of the period outside | 588 ps in the partition's configuration | early sign-off, bd70902 |
-| insertion delay | at most 595 ps | R15: 228.6 to 307.3 ps at FF (its slow corner did not finish); R11: 524.6 ps at SS; trials R16 and R18: 513.8 and 503.1 ps at SS | clock reports R11, R15, R16, R18 |
-| skew | at most 100 ps | R15: 78.7 ps at FF (slow corner not finished); R11: 136.1 ps at SS (miss); trials R16 and R18: 149.8 and 139.9 ps at SS (miss), the ingress capture registers latest | clock reports R11, R15, R16, R18 |
-| tap spread | at most 20 ps | 0.6 ps at FF (R15); 0.5 ps (R11); 0.8 and 0.3 ps (R16, R18) | clock reports R11, R15, R16, R18 |
-| hold | met at FF | partition -3.8 ps at FF in both modes (25 endpoints; -92.0 ps in R10); top -15.3 ps at FF (29 endpoints) and -15.1 ps at SS; flat -3.8 ps at FF with R14's partition (R16, R18 tops); partition ECO trials -6.1 ps (R17) and -25.4 ps (R22) at FF, out of the chain | R14 (partition) and R15 (top) sign-off runs, flat timing R16 and R18, ECO R17 |
+| insertion delay | at most 595 ps | 460.7 ps at SS, 358.5 at TT, 299.3 at FF (met) | clock report R28 |
+| skew | at most 100 ps | 82.4 ps at SS, 74.2 at TT, 69.3 at FF (met; 136.1 ps in R11) | clock report R28 |
+| tap spread | at most 20 ps | 0.3 ps at SS, 0.4 at TT and FF | clock report R28 |
+| hold | met at FF | partition -4.8 ps at FF in func (19 endpoints) and -3.0 ps in shift; top -5.5 ps at FF (11 endpoints; the five worst are scan paths between registers, none a port path); flat -5.5 ps at FF; top ECO trial +3.1 ps (R29, out of the chain) | R28 sign-off runs and flat timing; R29 |
 | hold buffers | under 10% of cell area | 3.20% of the partition's cell area (3,892 buffers), 1.65% of the top's (777) | make check-targets, R10 and R11 |
 | SLVT share | at most 28% of cells | 18.45% of the partition's cells, 16.16% of the top's | make check-targets, R10 and R11 |
-| partition utilization | 52% | 54.7% after global routing (flow report, R14); 54.41% by make check-targets (R10) (miss); 52.3% after global routing with the repair allowance (R25, not yet routed) | R14, R10, R25 |
+| partition utilization | 52% | 52.3% after global routing (R25, R26, R28; 54.7% in R14); make check-targets has not judged R28 yet | R28 |
 | plain channels | at most 12 um | 11.88 um horizontal channel | make check-targets, R11 |
 | static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.182% (VDD) and 0.163% (VSS) with ideal supplies at its M5 pins; top 0.771% (VSS) and 0.768% (VDD) over its M9 pins | R14 (partition) and R11 (top) whole sign-off runs |
 | two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, d997161 |
@@ -151,7 +145,7 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 | uncontended acquire latency | at most 12 cycles | 11 | bench workload, d997161 |
 | rates at WINDOW_DEPTH 16 and 24 | 2.0 | 2.000 and 2.000 at both | make bench-depths, d997161 |
 | size | about 106,000 cells, 24 SRAMs | 272,612 placed cells (4 x 62,285 + 23,472, fill aside), 24 SRAMs; R14's partition 52,441 cells with buffers and ties aside | sign-off runs R10, R11, R14 |
-| die | square, from 52% partition utilization | 319.14 x 319.14 um (101,850 um2), partitions 131.760 x 153.360 um, with the repair allowance; every routed run so far has the first outline, 310.5 x 310.5 um (96,410 um2) | specification, section 7; R25 |
+| die | square, from 52% partition utilization | 319.14 x 319.14 um (101,850 um2), partitions 131.760 x 153.360 um, with the repair allowance; routed in R28 | specification, section 7; R25, R28 |
 
 ## Status
 
@@ -172,17 +166,17 @@ Closed:
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Partition timing (R14, rebuilt unchanged in R16): setup -27.4 ps at SS on bank 3's write data, whose logic still stands east of the pool; hold -3.8 ps at FF on scan shift paths; slews to 0.423 ns on 103 pins; 32 clock pins of the window's slot registers at up to 72.8 ps slew at TT, because their 11 leaf clock nets run mostly on M2 and M3 (R20). The ECO runs (out of the chain) are summed up above. The clock tree stage now splits those leaf nets and global routing repairs slews with margins (R24, not yet signed off).
-- Top (R15 whole sign-off run at 00e01fd): routing, LVS, DRC and clocks pass (the R11 pin shorts, H-tree widths and port skew are gone); hold -15.3 ps at FF (29 endpoints, request flit ports to the ingress capture registers) and -15.1 ps at SS (scan_in[17]); 64 pins over 0.32 ns slew at SS, to 0.493 ns; the record check fails until the top runs again with `--record`; no ECO ran.
-- `make signoff` from a clean checkout (R14, then R15 at 00e01fd) builds both levels to GDS and the views and runs both whole sign-off runs; in R15 the own checks (flat timing, clock report, target checks) did not finish before landing. R16 and R18 ran the flat timing and clock report on trial tops (skew 149.8 and 139.9 ps at SS, miss); the target checks (hold buffers, SLVT, channels) remain R11's. R26 (from an empty build folder at 12 threads) was still in the partition's detailed route after 6.3 hours, at 40 markers, so the whole target does not fit in one session on this machine as it stands.
-- The ECO stage (`flow/lib/eco.tcl`) is out of the chain: no run of it has improved every figure of the partition (table above; R22 met setup and the clock-pin slew limit but took hold to -25.4 ps at FF), and none has finished on the top.
-- Top flow margins: a 25 ps port hold margin and a 250 ps slew limit in the top's flow SDC (R16, R18) improved port hold and slews but failed the clocks check (ingress capture registers 96 to 105 ps after the mean), which came with the slew limit (R18 had it alone). The slew limit stays out; the hold margin is back alone in the top's flow SDC (commit abfabae), and the trial top R27 met hold on every port path with it (sign-off's slack check, on views of R26's globally routed partition); no top of the chain has run with it yet.
-- Clock skew over all sinks of both levels: 136.1 ps at SS on the final views (R11), 139.9 and 149.8 ps at SS on the trial tops of R16 and R18, against 100 ps; R15 read 78.7 ps at FF before its run was cut short.
-- Partition utilization: 54.7% at global routing in R14 (54.41% in R10) against 52%. The outline now carries a 6% repair allowance, which gave 52.3% at global routing in R25; no partition of that outline has been routed or judged by `make check-targets` yet.
+- Partition timing (R28 whole sign-off run): setup -27.1 ps at SS (21 endpoints, waiter pool walk state to the pool memory's address), hold -4.8 ps at FF in func and -3.0 ps in shift, slews over 0.32 ns on 61 pins at SS (to 0.3815 ns). The clock-pin slews of R14 are mended by the leaf split. No ECO is in the chain; a partition ECO trial on R28's routed database was running when this README was written.
+- Top (R28 whole sign-off run): hold -5.5 ps at FF on 11 endpoints, the five worst scan paths between registers of the ingress buffer and the request crossbar; 3 slew pins at SS and one at TT; DRC had not finished when this README was written; the record check is open until the run's record is taken into `runs/signoff.csv`. The ECO stage met hold and setup on the trial top R29 (out of the chain).
+- `make signoff` from a clean checkout ran at f6a638a (R28) through both levels' GDS, the partition's whole sign-off run, the top's flow, the flat timing and the clock report in about 5.5 hours; the top's whole run and the target checks were still running when this README was written.
+- The partition's detailed route takes 3.2 hours on 12 threads (82 minutes in R14): its markers gather in one square of the waiter pool where eight clock gates and their BUFx12 tree buffers stand packed with the tree's double-spacing rule nets (R28). A tree stage without the rule and with clock cells padded is the next trial; it has not been routed.
+- The ECO stage (`flow/lib/eco.tcl`) is out of the chain: no run of it has improved every figure of the partition (table above; R22 met setup and the clock-pin slew limit but took hold to -25.4 ps at FF), and on the top it first finished on the trial R29, where sign-off's slack check then met setup and hold (its cells on the ports are kept, so 3 output port slews stayed).
+- Top flow margins: a 25 ps port hold margin and a 250 ps slew limit in the top's flow SDC (R16, R18) improved port hold and slews but failed the clocks check (ingress capture registers 96 to 105 ps after the mean), which came with the slew limit (R18 had it alone). The slew limit stays out; the hold margin is back alone in the top's flow SDC (commit abfabae), and the trial top R27 met hold on every port path with it (sign-off's slack check, on views of R26's globally routed partition); R28's top, the first of the chain with it, has no port path among its five worst hold misses.
+- Partition utilization: 52.3% at global routing in R25, R26 and R28 against 52%; `make check-targets` has not judged a partition of this outline yet.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
-- The top's whole run cannot pass `levels` while the partition's run fails.
-- Size: the partition is 2.7 times its planned 23,000 cells at the smallest accepted window depth, and the die is 319.14 um (310.5 um in the routed runs) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
+- The top's whole run cannot pass `levels` while the partition's run fails (R28).
+- Size: the partition is 2.7 times its planned 23,000 cells at the smallest accepted window depth, and the die is 319.14 um (routed in R28) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 
 ## Using the repository
