@@ -155,3 +155,20 @@ The earliest sinks are the route tables' memory clock pins (378.3 ps) and
 the latest the ingress capture registers (460.7 ps); in R11 the skew was
 136.1 ps, with the partition's window slot registers at 388.5 ps and the
 ingress capture registers at 524.6 ps.
+
+Outcome
+=======
+
+The top's whole run ended in SIGNOFF FAIL with 25 checks passed, DRC
+among them: slack, electrical and levels open, and record failed only on
+its pending row, since the run wrote the top's and the partition's
+figures to ``runs/signoff.csv`` (taken into the repository; the row is
+removed). ``make check-targets`` met every target on both final
+databases: partition hold buffers 3.12% of its cell area (3,835), SLVT
+18.31% of its cells, utilization 52.26% of its core; top hold buffers
+2.34% (1,138), SLVT 15.88%, plain channels 11.88 um. Flat timing missed
+in 5 of its 6 runs (func SS setup, FF hold, and the shift mode's
+constraint checks, which report the walk registers' D pins that the
+implementation notes explain); the scan shift and reset simulations
+passed. The whole ``make signoff`` took from 20:30 to 02:05 on 12
+threads, so it now fits in one session on this machine.

@@ -35,11 +35,12 @@ GDS (`runs/r28_clean_make_signoff.rst`):
   five worst are scan paths between registers of the ingress buffer and
   the request crossbar), electrical 3 pins at SS to
   0.3421 ns; clocks, routing, LVS, IR drop and the function checks pass.
-  DRC was still running when this README was written.
+  DRC passes. The run ended in SIGNOFF FAIL, 25 passed: slack and electrical open, levels open (the partition fails), and record failed only on its stale pending row, since the run wrote its figures to `runs/signoff.csv` (taken in; the row is removed).
 - **Own checks**: the clock report met every limit at all three corners
   (skew 82.4 ps, insertion 460.7 ps, tap spread 0.3 ps at SS); flat
   timing read setup -23.7 ps at SS (the partition's own path) and hold
-  -5.5 ps at FF.
+  -5.5 ps at FF; the target checks met hold buffers, SLVT share, the
+  plain channels and the partition utilization (52.26%).
 - **R29** (top trial, out of the chain): the ECO stage on a routed top
   met setup and hold in sign-off's slack check (+30.9 ps, +3.1 ps at FF)
   and passed routing and clocks, with 3 output port slews left; it is
@@ -135,10 +136,10 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 | skew | at most 100 ps | 82.4 ps at SS, 74.2 at TT, 69.3 at FF (met; 136.1 ps in R11) | clock report R28 |
 | tap spread | at most 20 ps | 0.3 ps at SS, 0.4 at TT and FF | clock report R28 |
 | hold | met at FF | partition -4.8 ps at FF in func (19 endpoints) and -3.0 ps in shift; top -5.5 ps at FF (11 endpoints; the five worst are scan paths between registers, none a port path); flat -5.5 ps at FF; top ECO trial +3.1 ps (R29, out of the chain) | R28 sign-off runs and flat timing; R29 |
-| hold buffers | under 10% of cell area | 3.20% of the partition's cell area (3,892 buffers), 1.65% of the top's (777) | make check-targets, R10 and R11 |
-| SLVT share | at most 28% of cells | 18.45% of the partition's cells, 16.16% of the top's | make check-targets, R10 and R11 |
-| partition utilization | 52% | 52.3% after global routing (R25, R26, R28; 54.7% in R14); make check-targets has not judged R28 yet | R28 |
-| plain channels | at most 12 um | 11.88 um horizontal channel | make check-targets, R11 |
+| hold buffers | under 10% of cell area | 3.12% of the partition's cell area (3,835 buffers), 2.34% of the top's (1,138) | make check-targets, R28 |
+| SLVT share | at most 28% of cells | 18.31% of the partition's cells, 15.88% of the top's | make check-targets, R28 |
+| partition utilization | 52% | 52.26% of the core on the final database (met; 54.7% in R14) | make check-targets, R28 |
+| plain channels | at most 12 um | 11.88 um horizontal channel | make check-targets, R28 |
 | static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.182% (VDD) and 0.163% (VSS) with ideal supplies at its M5 pins; top 0.771% (VSS) and 0.768% (VDD) over its M9 pins | R14 (partition) and R11 (top) whole sign-off runs |
 | two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, d997161 |
 | two requests per cycle, one hot word | 2.0 | 2.000 (hot_word_rate) | bench workload, d997161 |
@@ -166,13 +167,12 @@ Closed:
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Partition timing (R28 whole sign-off run): setup -27.1 ps at SS (21 endpoints, waiter pool walk state to the pool memory's address), hold -4.8 ps at FF in func and -3.0 ps in shift, slews over 0.32 ns on 61 pins at SS (to 0.3815 ns). The clock-pin slews of R14 are mended by the leaf split. No ECO is in the chain; a partition ECO trial on R28's routed database was running when this README was written.
-- Top (R28 whole sign-off run): hold -5.5 ps at FF on 11 endpoints, the five worst scan paths between registers of the ingress buffer and the request crossbar; 3 slew pins at SS and one at TT; DRC had not finished when this README was written; the record check is open until the run's record is taken into `runs/signoff.csv`. The ECO stage met hold and setup on the trial top R29 (out of the chain).
-- `make signoff` from a clean checkout ran at f6a638a (R28) through both levels' GDS, the partition's whole sign-off run, the top's flow, the flat timing and the clock report in about 5.5 hours; the top's whole run and the target checks were still running when this README was written.
+- Partition timing (R28 whole sign-off run): setup -27.1 ps at SS (21 endpoints, waiter pool walk state to the pool memory's address), hold -4.8 ps at FF in func and -3.0 ps in shift, slews over 0.32 ns on 61 pins at SS (to 0.3815 ns). The clock-pin slews of R14 are mended by the leaf split. No ECO is in the chain; a partition ECO trial on R28's routed database (R31) was stopped by the machine's memory limit in its first route and is being resumed.
+- Top (R28 whole sign-off run): hold -5.5 ps at FF on 11 endpoints, the five worst scan paths between registers of the ingress buffer and the request crossbar; 3 slew pins at SS and one at TT; DRC passes. The ECO stage met hold and setup on the trial top R29 (out of the chain).
+- `make signoff` from a clean checkout ran at f6a638a (R28) through both levels' GDS, the partition's whole sign-off run, the top's flow and sign-off run and the own checks in about 5.6 hours (20:30 to 02:05); the chain fits in one session on this machine now.
 - The partition's detailed route takes 3.2 hours on 12 threads (82 minutes in R14): its markers gather in one square of the waiter pool where eight clock gates and their BUFx12 tree buffers stand packed with the tree's double-spacing rule nets (R28). A tree stage without the rule and with clock cells padded is the next trial; it has not been routed.
 - The ECO stage (`flow/lib/eco.tcl`) is out of the chain: no run of it has improved every figure of the partition (table above; R22 met setup and the clock-pin slew limit but took hold to -25.4 ps at FF), and on the top it first finished on the trial R29, where sign-off's slack check then met setup and hold (its cells on the ports are kept, so 3 output port slews stayed).
 - Top flow margins: a 25 ps port hold margin and a 250 ps slew limit in the top's flow SDC (R16, R18) improved port hold and slews but failed the clocks check (ingress capture registers 96 to 105 ps after the mean), which came with the slew limit (R18 had it alone). The slew limit stays out; the hold margin is back alone in the top's flow SDC (commit abfabae), and the trial top R27 met hold on every port path with it (sign-off's slack check, on views of R26's globally routed partition); R28's top, the first of the chain with it, has no port path among its five worst hold misses.
-- Partition utilization: 52.3% at global routing in R25, R26 and R28 against 52%; `make check-targets` has not judged a partition of this outline yet.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
 - The top's whole run cannot pass `levels` while the partition's run fails (R28).
