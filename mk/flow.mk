@@ -181,8 +181,10 @@ MACRO_LEFS      := $(foreach master,fakeregfile_128x64 fakeram7_256x32 fakeram_2
 # $(1) build folder, $(2) block, $(3) hardened blocks' LEFs, $(4) their GDS,
 # $(5) the stage that the final stage reads: 5_2_route (detailed route) or
 # 5_3_eco (the ECO on it), for each level on its own.
+# The top's ECO met setup, hold and every slew in sign-off's checks on
+# R28's routed top (run R30); the partition's has not yet met every figure.
 PARTITION_FINAL_SOURCE ?= 5_2_route
-TOP_FINAL_SOURCE       ?= 5_2_route
+TOP_FINAL_SOURCE       ?= 5_3_eco
 
 define route_stages
 $(1)/5_1_grt.stamp: $(1)/4_cts.odb $(LAYOUT_LIB) constraints/$(2).flow.sdc flow/$(2)/setup.tcl \

@@ -46,6 +46,7 @@ R27   serchio_hn     final (trial)    8      +17.0      0            -1.5    0  
 R28   lock_partition final (GDS)      8      -27.1      -201.7       -4.8    0          0      9,048        r28_clean_make_signoff.rst
 R28   serchio_hn     final (GDS)      8      +1.5       0            -5.5    0          0      3,710        r28_clean_make_signoff.rst
 R29   serchio_hn     final (trial)    8      +31.1      0            -3.5    0          0      3,727        r29_top_trial_register_move.rst
+R30   serchio_hn     ECO              8      +36.5      0            +5.0    0          0      3,717        r30_top_eco_on_r28.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -75,4 +76,5 @@ route; its area is the global route stage's. R29's come the same way,
 on views of R28's global route. R28's partition slacks come from its whole
 sign-off run (setup at SS, hold at FF), the top's setup from its final
 stage and its hold from its whole sign-off run; the areas are the global
-route stages'.
+route stages'. R30's come from sign-off's slack check on its final
+database, its area from the ECO stage's report.

@@ -41,10 +41,14 @@ GDS (`runs/r28_clean_make_signoff.rst`):
   timing read setup -23.7 ps at SS (the partition's own path) and hold
   -5.5 ps at FF; the target checks met hold buffers, SLVT share, the
   plain channels and the partition utilization (52.26%).
-- **R29** (top trial, out of the chain): the ECO stage on a routed top
-  met setup and hold in sign-off's slack check (+30.9 ps, +3.1 ps at FF)
-  and passed routing and clocks, with 3 output port slews left; it is
-  not yet in the chain (`TOP_FINAL_SOURCE` stays `5_2_route`).
+- **R29** (top trial): the ECO stage on a routed top met setup and hold
+  in sign-off's slack check (+30.9 ps, +3.1 ps at FF) and passed routing
+  and clocks, with 3 output port slews left. **R30**: the same stage on
+  R28's routed top met setup (+36.5 ps), hold (+5.0 ps at FF) and every
+  slew limit, and passed routing and clocks (sign-off's slack, electrical,
+  routing and clocks checks only). The top's final stage now reads the
+  ECO (`TOP_FINAL_SOURCE` is `5_3_eco`, commit after 3fb935d); no whole
+  chain has run with it yet, so the pending rows of R28's top stay.
 
 Earlier figures, R14 and R15 (flow at commits 4469698 and 00e01fd):
 
@@ -171,7 +175,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 - Top (R28 whole sign-off run): hold -5.5 ps at FF on 11 endpoints, the five worst scan paths between registers of the ingress buffer and the request crossbar; 3 slew pins at SS and one at TT; DRC passes. The ECO stage met hold and setup on the trial top R29 (out of the chain).
 - `make signoff` from a clean checkout ran at f6a638a (R28) through both levels' GDS, the partition's whole sign-off run, the top's flow and sign-off run and the own checks in about 5.6 hours (20:30 to 02:05); the chain fits in one session on this machine now.
 - The partition's detailed route takes 3.2 hours on 12 threads (82 minutes in R14): its markers gather in one square of the waiter pool where eight clock gates and their BUFx12 tree buffers stand packed with the tree's double-spacing rule nets (R28). A tree stage without the rule and with clock cells padded is the next trial; it has not been routed.
-- The ECO stage (`flow/lib/eco.tcl`) is out of the chain: no run of it has improved every figure of the partition (table above; R22 met setup and the clock-pin slew limit but took hold to -25.4 ps at FF), and on the top it first finished on the trial R29, where sign-off's slack check then met setup and hold (its cells on the ports are kept, so 3 output port slews stayed).
+- The partition's ECO stage is out of the chain (the top's is in since R30): no run of it has improved every figure of the partition (table above; R22 met setup and the clock-pin slew limit but took hold to -25.4 ps at FF), and on the top it first finished on the trial R29, where sign-off's slack check then met setup and hold (its cells on the ports are kept, so 3 output port slews stayed).
 - Top flow margins: a 25 ps port hold margin and a 250 ps slew limit in the top's flow SDC (R16, R18) improved port hold and slews but failed the clocks check (ingress capture registers 96 to 105 ps after the mean), which came with the slew limit (R18 had it alone). The slew limit stays out; the hold margin is back alone in the top's flow SDC (commit abfabae), and the trial top R27 met hold on every port path with it (sign-off's slack check, on views of R26's globally routed partition); R28's top, the first of the chain with it, has no port path among its five worst hold misses.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
@@ -187,7 +191,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 | `make bench` | the twelve testbench runs on Verilator, logs in `build/bench/logs` |
 | `make bench-depths` | the workload run at `WINDOW_DEPTH` 16 and 24 |
 | `make model` | the Murphi models (needs Debian's `rumur`), outside CI |
-| `make final-partition`, `make final-top` | each level through routing and GDS; the ECO stage (`make eco-partition`, `make eco-top`) is out of the chain, and `PARTITION_FINAL_SOURCE=5_3_eco` or `TOP_FINAL_SOURCE=5_3_eco` takes it in for one level; `ECO_RESUME=1` in the environment restarts a stopped ECO at its detailed route |
+| `make final-partition`, `make final-top` | each level through routing and GDS; the top's final stage reads its ECO stage (`make eco-top`), the partition's reads the detailed route (`PARTITION_FINAL_SOURCE=5_3_eco` takes `make eco-partition` in); `ECO_RESUME=1` in the environment restarts a stopped ECO at its detailed route |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlists, SPEF, SDC and the clock report |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level and the project's own checks; takes hours |
 | `make scan-shift`, `make xprop` | the gate-level scan shift and reset simulations (Icarus) |
