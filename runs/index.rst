@@ -47,6 +47,7 @@ R28   lock_partition final (GDS)      8      -27.1      -201.7       -4.8    0  
 R28   serchio_hn     final (GDS)      8      +1.5       0            -5.5    0          0      3,710        r28_clean_make_signoff.rst
 R29   serchio_hn     final (trial)    8      +31.1      0            -3.5    0          0      3,727        r29_top_trial_register_move.rst
 R30   serchio_hn     ECO              8      +36.5      0            +5.0    0          0      3,717        r30_top_eco_on_r28.rst
+R31   lock_partition ECO (stopped)    8      --         --           --      16         --     --           r31_partition_eco_on_r28.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -77,4 +78,5 @@ on views of R28's global route. R28's partition slacks come from its whole
 sign-off run (setup at SS, hold at FF), the top's setup from its final
 stage and its hold from its whole sign-off run; the areas are the global
 route stages'. R30's come from sign-off's slack check on its final
-database, its area from the ECO stage's report.
+database, its area from the ECO stage's report. R31 did not finish; its overflow
+is the ECO's global route of the changed nets.

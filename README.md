@@ -171,7 +171,7 @@ Closed:
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Partition timing (R28 whole sign-off run): setup -27.1 ps at SS (21 endpoints, waiter pool walk state to the pool memory's address), hold -4.8 ps at FF in func and -3.0 ps in shift, slews over 0.32 ns on 61 pins at SS (to 0.3815 ns). The clock-pin slews of R14 are mended by the leaf split. No ECO is in the chain; a partition ECO trial on R28's routed database (R31) was stopped by the machine's memory limit in its first route and is being resumed.
+- Partition timing (R28 whole sign-off run): setup -27.1 ps at SS (21 endpoints, waiter pool walk state to the pool memory's address), hold -4.8 ps at FF in func and -3.0 ps in shift, slews over 0.32 ns on 61 pins at SS (to 0.3815 ns). The clock-pin slews of R14 are mended by the leaf split. No ECO is in the chain; a partition ECO trial on R28's routed database (R31) was killed for memory in its first route, started again, and had not finished when this README was written.
 - Top (R28 whole sign-off run): hold -5.5 ps at FF on 11 endpoints, the five worst scan paths between registers of the ingress buffer and the request crossbar; 3 slew pins at SS and one at TT; DRC passes. The ECO stage met hold and setup on the trial top R29 (out of the chain).
 - `make signoff` from a clean checkout ran at f6a638a (R28) through both levels' GDS, the partition's whole sign-off run, the top's flow and sign-off run and the own checks in about 5.6 hours (20:30 to 02:05); the chain fits in one session on this machine now.
 - The partition's detailed route takes 3.2 hours on 12 threads (82 minutes in R14): its markers gather in one square of the waiter pool where eight clock gates and their BUFx12 tree buffers stand packed with the tree's double-spacing rule nets (R28). A tree stage without the rule and with clock cells padded is the next trial; it has not been routed.
