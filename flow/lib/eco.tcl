@@ -151,15 +151,14 @@ if {[info exists ::input_hold_margin] && $::input_hold_margin != 0} {
 # router's connectivity check found one input port's M6 pin not reached
 # by its net (req1_flit[74]).
 set port_nets {}
+set port_cells {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} { lappend port_nets [$net getName] }
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  lappend port_nets [$net getName]
+  foreach iterm [$net getITerms] { lappend port_cells [[$iterm getInst] getName] }
 }
-set port_nets [lsort -unique $port_nets]
-set port_cells {}
-foreach name $port_nets {
-  foreach iterm [[$block findNet $name] getITerms] { lappend port_cells [[$iterm getInst] getName] }
-}
+set port_nets  [lsort -unique $port_nets]
 set port_cells [lsort -unique $port_cells]
 set_dont_touch [get_nets $port_nets]
 set_dont_touch [get_cells $port_cells]

@@ -34,8 +34,11 @@ GDS (`runs/r28_clean_make_signoff.rst`):
   stage; sign-off's slack check reads hold -5.5 ps at FF (11 endpoints; the
   five worst are scan paths between registers of the ingress buffer and
   the request crossbar), electrical 3 pins at SS to
-  0.3421 ns; clocks, routing, LVS, IR drop and the function checks pass.
-  DRC passes. The run ended in SIGNOFF FAIL, 25 passed: slack and electrical open, levels open (the partition fails), and record failed only on its stale pending row, since the run wrote its figures to `runs/signoff.csv` (taken in; the row is removed).
+  0.3421 ns. The run ended in SIGNOFF FAIL with 25 checks passed (DRC,
+  LVS, clocks, routing, IR drop and the function checks among them):
+  slack and electrical open, levels open (the partition fails), and
+  record failed only on its stale pending row, since the run wrote its
+  figures to `runs/signoff.csv` (taken in; the row is removed).
 - **Own checks**: the clock report met every limit at all three corners
   (skew 82.4 ps, insertion 460.7 ps, tap spread 0.3 ps at SS); flat
   timing read setup -23.7 ps at SS (the partition's own path) and hold
@@ -47,7 +50,7 @@ GDS (`runs/r28_clean_make_signoff.rst`):
   R28's routed top met setup (+36.5 ps), hold (+5.0 ps at FF) and every
   slew limit, and passed routing and clocks (sign-off's slack, electrical,
   routing and clocks checks only). The top's final stage now reads the
-  ECO (`TOP_FINAL_SOURCE` is `5_3_eco`, commit after 3fb935d); no whole
+  ECO (`TOP_FINAL_SOURCE` is `5_3_eco`, commit 6f189ac); no whole
   chain has run with it yet, so the pending rows of R28's top stay.
 
 Earlier figures, R14 and R15 (flow at commits 4469698 and 00e01fd):
@@ -72,12 +75,12 @@ Earlier figures, R14 and R15 (flow at commits 4469698 and 00e01fd):
 
 | Run | Commit, change | Result |
 |---|---|---|
-| R26 | ccf37b2, `make signoff THREADS=12` from an empty build folder (the clone took abfabae and 1c25e1e for the top's stages, which had not begun) | partition through global routing: 52.3%, setup +0.1 ps, hold +0.046 ps at FF; the second hold round mended the two endpoints that the first left at -12.1 ps. Its detailed route had 40 markers after round 12 at about 19:00 (4.7 hours in), and had not ended when this README was written, so R26 has no routed partition, final stage or sign-off run |
+| R26 | ccf37b2, `make signoff THREADS=12` from an empty build folder (the clone took abfabae and 1c25e1e for the top's stages, which had not begun) | partition through global routing: 52.3%, setup +0.1 ps, hold +0.046 ps at FF; the second hold round mended the two endpoints that the first left at -12.1 ps. Its detailed route had 40 markers after round 12 at about 19:00 (4.7 hours in) and was stopped with its session, so R26 has no routed partition, final stage or sign-off run; R28 repeated it to the end |
 | R27 | abfabae, top trial on R26's global-route partition views, 3 threads | first top on the 319.14 um die and with the 25 ps input-port hold margin alone; routed with no marker. Sign-off's slack, clocks and electrical checks on it: setup +17.0 ps, hold -1.5 ps at FF on 4 internal scan endpoints (every port path met; R15: -15.3 ps), 2 pins over 0.32 ns slew (R15: 64), one register clock pin at 71.7 ps at TT (clocks fail, where R15 passed) |
 
 `make signoff` now runs the partition's sign-off beside the top's flow and
 the own checks beside the top's sign-off run, and passes `--record` to
-both whole runs; it has not run to its end at these commits.
+both whole runs; R28 ran it to its end at commit f6a638a.
 
 ### Work on the ECO stage (runs R16 to R22)
 
