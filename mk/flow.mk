@@ -182,8 +182,10 @@ MACRO_LEFS      := $(foreach master,fakeregfile_128x64 fakeram7_256x32 fakeram_2
 # $(5) the stage that the final stage reads: 5_2_route (detailed route) or
 # 5_3_eco (the ECO on it), for each level on its own.
 # The top's ECO met setup, hold and every slew in sign-off's checks on
-# R28's routed top (run R30); the partition's has not yet met every figure.
-PARTITION_FINAL_SOURCE ?= 5_2_route
+# R28's routed top (run R30). The partition's ECO repaired setup and hold
+# on R28's routed partition in its own estimate (run R31) and now buffers
+# the far loads of slow nets as well; its routed result is judged in R32.
+PARTITION_FINAL_SOURCE ?= 5_3_eco
 TOP_FINAL_SOURCE       ?= 5_3_eco
 
 define route_stages

@@ -211,6 +211,71 @@ proc eco_clock_slew_report {stage} {
     $stage $over $::eco_clock_slew_limit $worst]
 }
 
+# Input pins over their slew limit, from the timer's report, as a dict
+# from each pin's net to its pins
+proc eco_slew_violators {} {
+  global out_dir
+  set report $out_dir/5_3_eco_slew.rpt
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -violators -digits 2
+  sta::redirect_file_end
+  set by_net [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      close $channel
+      error "eco: unparsed line in $report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $by_net $net] || $name ni [dict get $by_net $net]} {
+      dict lappend by_net $net $name
+    }
+  }
+  close $channel
+  return $by_net
+}
+
+# The resizer judges slew from the wire estimates (EST-0027), which hold
+# no wire resistance, so it leaves the loads at the far end of a long
+# routed net slow: in run R28 the partition's 61 pins over 0.32 ns at SS
+# were the far loads of two such nets, one of them the scan enable at the
+# waiter pool's write entries (0.315 ns at the pin from a 18 ps driver
+# slew). repair_design mends the nets whose loads' capacitance is the
+# cause; for each net that still has input pins over the limit on the
+# extracted parasitics, a buffer drives those pins from their centre.
+proc eco_buffer_far_loads {} {
+  global block
+  set micron [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {net pins} [eco_slew_violators] {
+    if {[[$block findNet $net] isDoNotTouch]} {
+      puts "eco: net $net is kept, its [llength $pins] slow load(s) stay"
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach name $pins {
+      set location [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation]
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    set x [expr {$x / [llength $pins] / $micron}]
+    set y [expr {$y / [llength $pins] / $micron}]
+    if {[llength $pins] == 1} {
+      insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4f_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name eco_far
+    } else {
+      insert_buffer -load_pins [get_pins $pins] -net [get_nets $net] -buffer_cell BUFx4f_ASAP7_75t_R \
+        -location [list $x $y] -buffer_name eco_far
+    }
+    incr count
+  }
+  puts "eco: $count net(s) with slow far loads buffered"
+}
+
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
@@ -260,7 +325,11 @@ foreach inst [$block getInsts] {
 eco_clock_slew_report before
 set split [eco_split_clock_nets [eco_slow_clock_pins [expr {$eco_clock_slew_limit - 5.0}]]]
 puts "eco: $split leaf clock net(s) split"
+puts "eco: before [sta::max_slew_violation_count] pin(s) over their slew limit"
 repair_design
+puts "eco: after repair_design [sta::max_slew_violation_count] pin(s) over their slew limit"
+eco_buffer_far_loads
+puts "eco: after buffering far loads [sta::max_slew_violation_count] pin(s) over their slew limit"
 # Pin swaps are left out: each sends the two nets of the swapped pins to
 # the router again, and in run R21 one such net grew from 60.9 to 199.4 um
 # on bank 3's critical path.
@@ -413,5 +482,6 @@ if {[eco_session extract $out_dir/5_3_eco_extract_after.log ECO_DB=$out_dir/5_3_
 }
 eco_read_spef $spef_after
 eco_report_slack after
+puts "eco: after [sta::max_slew_violation_count] pin(s) over their slew limit"
 eco_clock_slew_report after
 flow_report_stage 5_3_eco
