@@ -690,6 +690,14 @@ pool's read data. The pool's clock gate is enabled by
 arrival. With ``scan_en`` at 1 these flops capture ``SI``, whose paths are
 timed; their D pins capture nothing in shift, so no constraint is added.
 Sign-off's ``constrained`` check passes in shift mode at both levels.
+The flat session counts these pins (``known_unconstrained`` in its
+status) and does not miss on them when every unconstrained endpoint that
+``check_setup`` lists is such a pin and the list is the whole count; any
+other endpoint, or any other finding, is a constraint miss. Its failure
+case (``make targets-fails``, ``tests/cases/flat_shift_unclocked.sdc``)
+holds one top register's clock pin at 0 in shift mode: on R28's final
+views the session then listed 929 endpoints and missed on constraints,
+while the same session without it passed with 928 known pins.
 
 Insertion delay is judged on the midpoint of the early and late arrivals,
 which is the arrival without derates. The tap is measured at the first

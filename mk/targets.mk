@@ -152,6 +152,8 @@ FAIL_DROPPED   = $(FAIL_SESSION) FLAT_PARTITION_SPEF=$(FAILS_DIR)/dropped_nets.s
 FAIL_RELAXED   = $(FAIL_SESSION) CLOCK_SKEW_LIMIT=150 $(FLAT_RUN)
 FAIL_TIGHTENED = $(FAIL_SESSION) FLAT_SLACK_MARGIN=1176 CLOCK_INSERTION_LIMIT=0 CLOCK_SKEW_LIMIT=-1 \
                  CLOCK_TAP_SPREAD_LIMIT=-1 $(FLAT_RUN)
+FAIL_UNCLOCKED = $(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=slow FLAT_OUT=$(FAILS_DIR) \
+                 FLAT_EXTRA_SDC=tests/cases/flat_shift_unclocked.sdc $(FLAT_RUN)
 FAIL_FILLED    = BLOCK=lock_partition CHECK_DB=$(FAILS_DIR)/overfilled_partition.odb $(TARGETS_RUN)
 FAIL_CHANNEL   = BLOCK=serchio_hn CHECK_DB=$(FAILS_DIR)/wide_channel.odb $(TARGETS_RUN)
 FAIL_LOOSE     = BLOCK=serchio_hn CHECK_DB=$(TARGETS_TOP_DB) SLVT_LIMIT=40 $(TARGETS_RUN)
@@ -171,6 +173,15 @@ targets-fails: $(FLAT_INPUTS)
 	@grep -q '^status  *miss$$' $(FAILS_DIR)/func_slow.status || (echo "targets-fails: the slack margin gave no miss"; exit 1)
 	@grep -q '^status  *miss$$' $(FAILS_DIR)/clock_slow.rpt || (echo "targets-fails: the clock limits gave no miss"; exit 1)
 	@grep -E '^(flat_timing|clock_report):' $(FAILS_DIR)/flat_tightened.log | sed 's/^/targets-fails: flat_tightened missed: /'
+
+	@# In shift mode only the walk registers' D pins may stand unconstrained:
+	@# one top register without a clock must give constraint issues and a miss.
+	@rm -f $(FAILS_DIR)/shift_slow.status
+	@$(FAIL_UNCLOCKED) > $(FAILS_DIR)/flat_unclocked.log 2>&1 || (tail -20 $(FAILS_DIR)/flat_unclocked.log; exit 1)
+	@grep -q '^constraint_checks  *issues$$' $(FAILS_DIR)/shift_slow.status \
+	  && grep -q '^status  *miss$$' $(FAILS_DIR)/shift_slow.status \
+	  || (echo "targets-fails: an unclocked top register gave no constraint miss"; exit 1)
+	@grep -E '^flat_timing:' $(FAILS_DIR)/flat_unclocked.log | sed 's/^/targets-fails: flat_unclocked missed: /'
 
 	@CASE_IN=$(TARGETS_PARTITION_DB) CASE_OUT=$(FAILS_DIR)/overfilled_partition.odb \
 	  $(OPENROAD) -no_init -exit tests/cases/overfilled_partition.tcl > $(FAILS_DIR)/overfilled_case.log 2>&1 \

@@ -87,6 +87,12 @@ set sdc               constraints/serchio_hn.$mode.sdc
 if {![file readable $sdc]} {
   flat_fail "no constraints for mode $mode"
 }
+# A file of constraints read after the mode's, for the check's own failure
+# cases (tests/cases); make flat-timing never sets it.
+set extra_sdc ""
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  set extra_sdc [flat_input FLAT_EXTRA_SDC]
+}
 set slack_margin    [flat_limit FLAT_SLACK_MARGIN        0.0 above]
 set insertion_limit [flat_limit CLOCK_INSERTION_LIMIT  595.0 below]
 set skew_limit      [flat_limit CLOCK_SKEW_LIMIT       100.0 below]
@@ -241,6 +247,11 @@ set ::clock_tree_built 1
 flat_quiet "read_sdc $sdc" {
   read_sdc $sdc
 }
+if {$extra_sdc ne ""} {
+  flat_quiet "read_sdc $extra_sdc" {
+    read_sdc $extra_sdc
+  }
+}
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
     flat_fail "the constraints leave [get_full_name $clock] ideal"
@@ -283,6 +294,32 @@ check_setup -verbose -no_clock -no_input_delay -no_output_delay -multiple_clock 
   -unconstrained_endpoints
 set unchecked [string trim [sta::redirect_string_end]]
 
+# In shift mode the walk registers' D pins of each partition copy are
+# unconstrained: their only data is the waiter pool's read data, and the
+# pool's clock gate is held off while test_mode is 1, so those pins carry
+# no arrival; with scan_en at 1 the registers capture SI, which is timed
+# (the implementation notes, section 9). When every unconstrained endpoint
+# that the check lists is such a pin, and the list is the whole count, they
+# are counted and reported, not a miss. Any other endpoint, or any other
+# finding of the check, leaves the whole text a miss.
+set known_unconstrained 0
+if {$mode eq "shift" && [regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.\n(.*)$} \
+      $unchecked -> declared listed]} {
+  set walk 0
+  set other 0
+  foreach line [split $listed \n] {
+    if {[regexp {^\s*u_partition[0-3]/u_waiters/g_walk\[\d+\]\.stored\[\d+\]\$_DFF_P_/D$} $line]} {
+      incr walk
+    } else {
+      incr other
+    }
+  }
+  if {$other == 0 && $walk == $declared} {
+    set known_unconstrained $walk
+    set unchecked ""
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -296,7 +333,7 @@ foreach {label value} [list \
   "partition netlist" $partition_netlist \
   "partition SPEF"    "$partition_spef, once per copy" \
   "copies"            $copies \
-  "constraints"       $sdc \
+  "constraints"       [expr {$extra_sdc eq "" ? $sdc : "$sdc, then $extra_sdc"}] \
   "leaf instances"    $leaf_count \
   "parasitics"        $annotated_line \
   "derates"           "cells and nets 0.95 early, 1.05 late; memories 0.90 and 1.10" \
@@ -306,6 +343,9 @@ foreach {label value} [list \
 puts $report ""
 puts $report "Constraint checks"
 puts $report [expr {$unchecked eq "" ? "none" : $unchecked}]
+if {$known_unconstrained} {
+  puts $report "$known_unconstrained unconstrained walk-register D pins (shift mode, no arrival while test_mode is 1)"
+}
 close $report
 
 proc section {path title} {
@@ -358,6 +398,7 @@ foreach {label value} [list \
   boundary_hold_ps  $boundary_hold \
   slack_margin_ps   [format %.1f $slack_margin] \
   constraint_checks [expr {$unchecked eq "" ? "clean" : "issues"}] \
+  known_unconstrained $known_unconstrained \
   clock_report      [expr {$clock_status eq "" ? "none" : $clock_status}] \
   runtime_s         [expr {[clock seconds] - $started}] \
   status            $verdict] {
