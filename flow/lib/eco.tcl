@@ -332,8 +332,14 @@ eco_buffer_far_loads
 puts "eco: after buffering far loads [sta::max_slew_violation_count] pin(s) over their slew limit"
 # Pin swaps are left out: each sends the two nets of the swapped pins to
 # the router again, and in run R21 one such net grew from 60.9 to 199.4 um
-# on bank 3's critical path.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+# on bank 3's critical path. Gate clones and new buffers are left out too:
+# the resizer times their new nets without wires (EST-0027), and in run
+# R32 a BUFx4 clone on the partition's rst_n tree, placed away from its
+# driver, read 217.7 ps once routed, so setup went from +15.9 ps in the
+# stage's estimate to -23.4 ps at SS on the new routing. Setup is repaired
+# by sizing and threshold-voltage swaps alone.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin
 
 foreach inst [$block getInsts] {
