@@ -211,8 +211,8 @@ proc eco_clock_slew_report {stage} {
     $stage $over $::eco_clock_slew_limit $worst]
 }
 
-# Input pins over their slew limit, from the timer's report, as a dict
-# from each pin's net to its pins
+# Cell pins over their slew limit, from the timer's report, as a dict
+# from each pin's net to its pins, the driver's among them if it is over
 proc eco_slew_violators {} {
   global out_dir
   set report $out_dir/5_3_eco_slew.rpt
@@ -228,7 +228,7 @@ proc eco_slew_violators {} {
       error "eco: unparsed line in $report: $line"
     }
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} continue
+    if {[llength $pin] == 0 || [get_property $pin direction] ni {input output}} continue
     set net [get_full_name [get_nets -of_objects $pin]]
     if {![dict exists $by_net $net] || $name ni [dict get $by_net $net]} {
       dict lappend by_net $net $name
@@ -239,20 +239,37 @@ proc eco_slew_violators {} {
 }
 
 # The resizer judges slew from the wire estimates (EST-0027), which hold
-# no wire resistance, so it leaves the loads at the far end of a long
-# routed net slow: in run R28 the partition's 61 pins over 0.32 ns at SS
+# no wire resistance or capacitance of routed nets, so it leaves long
+# routed nets slow: in run R28 the partition's 61 pins over 0.32 ns at SS
 # were the far loads of two such nets, one of them the scan enable at the
 # waiter pool's write entries (0.315 ns at the pin from a 18 ps driver
-# slew). repair_design mends the nets whose loads' capacitance is the
-# cause; for each net that still has input pins over the limit on the
-# extracted parasitics, a buffer drives those pins from their centre.
-proc eco_buffer_far_loads {} {
+# slew); in run R32 an OAI22x1 drove a 58 um net of 21 fF to 0.355 ns
+# after setup repair had upsized its load. repair_design mends the nets
+# whose loads' capacitance is the cause. For each net that still has pins
+# over the limit on the extracted parasitics, a buffer beside the driver
+# takes the net where the driver's own slew is over, and otherwise a
+# buffer drives the slow loads from their centre. The stage runs this
+# before the timing repair and again after it, since the repair's larger
+# cells load routed nets more.
+proc eco_buffer_slow_nets {} {
   global block
   set micron [$block getDbUnitsPerMicron]
-  set count 0
+  set drivers 0
+  set loads 0
   dict for {net pins} [eco_slew_violators] {
     if {[[$block findNet $net] isDoNotTouch]} {
-      puts "eco: net $net is kept, its [llength $pins] slow load(s) stay"
+      puts "eco: net $net is kept, its [llength $pins] slow pin(s) stay"
+      continue
+    }
+    set driver ""
+    foreach name $pins {
+      if {[get_property [get_pins $name] direction] eq "output"} { set driver $name }
+    }
+    if {$driver ne ""} {
+      set location [[[sta::sta_to_db_pin [get_pins $driver]] getInst] getLocation]
+      insert_buffer -net [get_nets $net] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name eco_drive \
+        -location [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]]
+      incr drivers
       continue
     }
     set x 0.0
@@ -271,9 +288,9 @@ proc eco_buffer_far_loads {} {
       insert_buffer -load_pins [get_pins $pins] -net [get_nets $net] -buffer_cell BUFx4f_ASAP7_75t_R \
         -location [list $x $y] -buffer_name eco_far
     }
-    incr count
+    incr loads
   }
-  puts "eco: $count net(s) with slow far loads buffered"
+  puts "eco: $drivers slow driver(s) and the slow far loads of $loads net(s) buffered"
 }
 
 # ----------------------------------------------------------------------------
@@ -328,8 +345,8 @@ puts "eco: $split leaf clock net(s) split"
 puts "eco: before [sta::max_slew_violation_count] pin(s) over their slew limit"
 repair_design
 puts "eco: after repair_design [sta::max_slew_violation_count] pin(s) over their slew limit"
-eco_buffer_far_loads
-puts "eco: after buffering far loads [sta::max_slew_violation_count] pin(s) over their slew limit"
+eco_buffer_slow_nets
+puts "eco: after buffering slow nets [sta::max_slew_violation_count] pin(s) over their slew limit"
 # Pin swaps are left out: each sends the two nets of the swapped pins to
 # the router again, and in run R21 one such net grew from 60.9 to 199.4 um
 # on bank 3's critical path. Gate clones and new buffers are left out too:
@@ -341,6 +358,8 @@ puts "eco: after buffering far loads [sta::max_slew_violation_count] pin(s) over
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap \
   -skip_gate_cloning -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin
+eco_buffer_slow_nets
+puts "eco: after timing repair [sta::max_slew_violation_count] pin(s) over their slew limit"
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
