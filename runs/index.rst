@@ -48,6 +48,8 @@ R28   serchio_hn     final (GDS)      8      +1.5       0            -5.5    0  
 R29   serchio_hn     final (trial)    8      +31.1      0            -3.5    0          0      3,727        r29_top_trial_register_move.rst
 R30   serchio_hn     ECO              8      +36.5      0            +5.0    0          0      3,717        r30_top_eco_on_r28.rst
 R31   lock_partition ECO (stopped)    8      --         --           --      16         --     --           r31_partition_eco_on_r28.rst
+R32   lock_partition final (GDS)      8      -12.4      -154.3       +3.2    16         0      8,985        r32_make_signoff_with_ecos.rst
+R32   serchio_hn     final (GDS)      8      +36.5      0            +5.0    0          0      3,580        r32_make_signoff_with_ecos.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -79,4 +81,6 @@ sign-off run (setup at SS, hold at FF), the top's setup from its final
 stage and its hold from its whole sign-off run; the areas are the global
 route stages'. R30's come from sign-off's slack check on its final
 database, its area from the ECO stage's report. R31 did not finish; its overflow
-is the ECO's global route of the changed nets.
+is the ECO's global route of the changed nets. R32's slacks and areas come from both levels' whole sign-off
+runs (setup at SS, hold at FF); the partition's overflow is its ECO's
+global route of the changed nets.

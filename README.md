@@ -14,54 +14,52 @@ The design is **not signed off**. The RTL is frozen at commit 7abdb24.
 
 ### Where the figures come from
 
-**R28** is the latest `make signoff THREADS=12` from a clean clone, at
-commit f6a638a, with every flow change since R14 (the partition's leaf
-clock split, the repair margins and second hold round at global routing,
-the 6% repair allowance, the top's 25 ps input-port hold margin and the
-top's register move). Both levels routed with no marker and streamed to
-GDS (`runs/r28_clean_make_signoff.rst`):
+**R32** is the latest `make signoff THREADS=12`, with the ECO stage in
+both levels' chains (`runs/r32_make_signoff_with_ecos.rst`). It ran in a
+clone of commit 95df0d3 (062d539 from before the partition's ECO ended:
+flat timing only) whose build folder was a copy of R28's, so the stages
+whose inputs were unchanged in content were reused: the partition
+through its detailed route and the top through its routing (the top's
+clock tree stage ran again on the new partition views and wrote the same
+database).
 
-- **Partition**: whole sign-off run SIGNOFF FAIL, 23 checks passed (DRC,
-  LVS, routing, IR drop, equivalence, rtl, gate-level simulation, bench,
-  coverage, mutants among them). Clocks failed only on its stale pending
-  row (no register clock pin over 60 ps now; the row is removed). Open:
-  setup -27.1 ps at SS (21 endpoints, the waiter pool's walk state to
-  the pool memory's address), hold -4.8 ps at FF (19 endpoints), 61
-  pins over 0.32 ns slew at SS (to 0.3815 ns). Its detailed route took
-  3.2 hours, nearly all of it around one square of clustered clock gates
-  and clock buffers in the waiter pool.
-- **Top** (on R28's partition views): setup +1.5 ps at SS in the final
-  stage; sign-off's slack check reads hold -5.5 ps at FF (11 endpoints; the
-  five worst are scan paths between registers of the ingress buffer and
-  the request crossbar), electrical 3 pins at SS to
-  0.3421 ns. The run ended in SIGNOFF FAIL with 25 checks passed (DRC,
-  LVS, clocks, routing, IR drop and the function checks among them):
-  slack and electrical open, levels open (the partition fails), and
-  record failed only on its stale pending row, since the run wrote its
-  figures to `runs/signoff.csv` (taken in; the row is removed).
-- **Own checks**: the clock report met every limit at all three corners
-  (skew 82.4 ps, insertion 460.7 ps, tap spread 0.3 ps at SS); flat
-  timing read setup -23.7 ps at SS (the partition's own path) and hold
-  -5.5 ps at FF; the target checks met hold buffers, SLVT share, the
-  plain channels and the partition utilization (52.26%).
-- **R29** (top trial): the ECO stage on a routed top met setup and hold
-  in sign-off's slack check (+30.9 ps, +3.1 ps at FF) and passed routing
-  and clocks, with 3 output port slews left. **R30**: the same stage on
-  R28's routed top met setup (+36.5 ps), hold (+5.0 ps at FF) and every
-  slew limit, and passed routing and clocks (sign-off's slack, electrical,
-  routing and clocks checks only). The top's final stage now reads the
-  ECO (`TOP_FINAL_SOURCE` is `5_3_eco`, commit 6f189ac); no whole
-  chain has run with it yet, so the pending rows of R28's top stay.
+- **Partition**: whole sign-off run SIGNOFF OPEN, 24 checks passed (DRC,
+  LVS, clocks, routing, IR drop, equivalence, rtl, gate-level simulation,
+  bench, coverage, mutants among them). Open: setup -12.4 ps at SS on 22
+  endpoints, all from `rst_n` through a buffer clone that the ECO's setup
+  repair made (met at TT and FF); 2 pins over 0.32 ns slew at SS (none
+  at TT or FF). Hold met at every corner in both modes (+3.2 ps at FF).
+  R28, without the ECO: -27.1 ps, hold -4.8 ps, 61 slew pins.
+- **Top** (on R32's partition views): whole sign-off run SIGNOFF FAIL with 25 checks
+  passed (DRC, LVS, clocks, routing, IR drop 0.913%, gate-level
+  simulation, bench, coverage and mutants among them). Slack and
+  electrical met every item (setup +36.5 ps at SS, hold +5.0 ps at FF, no
+  slew miss) and failed only on their pending rows, which described R28's
+  top and are removed. Levels stays open while the partition's run is.
+- **Own checks**: flat timing met in both modes at all three corners
+  (func setup +12.4 ps at SS, hold +3.2 ps at FF; in shift mode the 928
+  walk-register D pins are counted as known); the clock report met every
+  limit (SS insertion 460.9 ps, skew 82.1 ps, tap spread 0.3 ps); the
+  target checks met partition utilization (52.37%), hold buffers (3.35%
+  and 2.51% of cell area), SLVT (18.28% and 15.83%) and the plain channels
+  (11.88 um); the scan shift (20 chains) and reset simulations passed.
+- **After R32**: the ECO stage's setup repair now sizes and swaps
+  threshold voltage only, without gate clones or new buffers (commit
+  412256c), and buffers slow drivers and checks slews again after timing
+  repair (commit a3178d7). These are aimed at both remaining partition
+  misses; they have not yet run in a whole chain. Trial R33 runs the first on R28's routed partition; it was routing when this README was written (`runs/r33_partition_eco_without_clones.rst`).
 
-Earlier figures, R14 and R15 (flow at commits 4469698 and 00e01fd):
+**R28** is the latest `make signoff` from a clean clone (commit f6a638a,
+`runs/r28_clean_make_signoff.rst`): about 5.6 hours on this machine,
+without the partition's ECO. Its partition ended in SIGNOFF FAIL (23
+passed; setup -27.1 ps, hold -4.8 ps, 61 slew pins), its top in SIGNOFF
+FAIL with 25 passed (hold -5.5 ps at FF on internal scan paths, 3 slew
+pins). R30 then ran the top's ECO stage alone on R28's routed top.
 
-- **Partition: R14** (`make signoff` from a clean checkout, flow at commit
-  4469698; rebuilt with the same figures in R15 at 00e01fd and R16 at
-  4266413). Its whole sign-off run ended in SIGNOFF OPEN: setup -27.4 ps
-  at SS, hold -3.8 ps at FF, slews to 0.423 ns on 103 pins, 32 register
-  clock pins at up to 72.8 ps slew at TT.
-- **Top: R15** (on R14's partition views): SIGNOFF FAIL, 21 passed; hold
-  -15.3 ps at FF and -15.1 ps at SS on port paths, 64 pins over 0.32 ns.
+Earlier figures: R14 (partition, `make signoff` from a clean checkout at
+4469698; setup -27.4 ps, hold -3.8 ps, slews to 0.423 ns on 103 pins)
+and R15 (top on R14's views; hold -15.3 ps at FF on port paths, 64 slew
+pins).
 
 ### Runs R23 to R25 (the flow changes since commit 8d79e8e)
 
@@ -133,27 +131,27 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -27.1 ps at SS on extracted parasitics (21 endpoints miss); top +1.5 ps on R28's partition views; flat -23.7 ps at SS; top ECO trial +30.9 ps (R29, out of the chain) | R28 sign-off runs and flat timing at f6a638a; R29 |
-| scan shift | 100 MHz | flat setup +3,425.6 ps at SS; hold -54.6 ps (SS) and -48.4 ps (FF) inside the partition's walk registers | flat timing R11 |
+| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -12.4 ps at SS (22 endpoints from `rst_n`; met at TT and FF); top +36.5 ps at SS; flat +12.4 ps at SS (met) | R32 sign-off runs and flat timing |
+| scan shift | 100 MHz | flat setup +1,436.9 ps at SS, hold +3.2 ps at FF (met); partition and top met in sign-off's shift mode | R32 flat timing and sign-off runs |
 | uncertainty | 35 ps setup, 10 ps hold | in every mode's SDC | early sign-off, bd70902 |
 | request and response budgets | 470 ps outside | constrained at the mean clock arrival (rst_n from the ideal edge) | early sign-off, bd70902 |
 | AHB-Lite budget | 647 ps outside | constrained at the mean clock arrival | early sign-off, bd70902 |
 | partition budgets | 50% of the period outside | 588 ps in the partition's configuration | early sign-off, bd70902 |
-| insertion delay | at most 595 ps | 460.7 ps at SS, 358.5 at TT, 299.3 at FF (met) | clock report R28 |
-| skew | at most 100 ps | 82.4 ps at SS, 74.2 at TT, 69.3 at FF (met; 136.1 ps in R11) | clock report R28 |
-| tap spread | at most 20 ps | 0.3 ps at SS, 0.4 at TT and FF | clock report R28 |
-| hold | met at FF | partition -4.8 ps at FF in func (19 endpoints) and -3.0 ps in shift; top -5.5 ps at FF (11 endpoints; the five worst are scan paths between registers, none a port path); flat -5.5 ps at FF; top ECO trial +3.1 ps (R29, out of the chain) | R28 sign-off runs and flat timing; R29 |
-| hold buffers | under 10% of cell area | 3.12% of the partition's cell area (3,835 buffers), 2.34% of the top's (1,138) | make check-targets, R28 |
-| SLVT share | at most 28% of cells | 18.31% of the partition's cells, 15.88% of the top's | make check-targets, R28 |
-| partition utilization | 52% | 52.26% of the core on the final database (met; 54.7% in R14) | make check-targets, R28 |
-| plain channels | at most 12 um | 11.88 um horizontal channel | make check-targets, R28 |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.182% (VDD) and 0.163% (VSS) with ideal supplies at its M5 pins; top 0.771% (VSS) and 0.768% (VDD) over its M9 pins | R14 (partition) and R11 (top) whole sign-off runs |
+| insertion delay | at most 595 ps | 460.9 ps at SS, 358.7 at TT, 299.5 at FF (met) | clock report R32 |
+| skew | at most 100 ps | 82.1 ps at SS, 73.9 at TT, 69.1 at FF (met; 136.1 ps in R11) | clock report R32 |
+| tap spread | at most 20 ps | 0.3 ps at SS, 0.4 at TT and FF | clock report R32 |
+| hold | met at FF | partition +3.2 ps at FF (met in both modes at every corner); top +5.0 ps at FF (met); flat +3.2 ps at FF (met) | R32 sign-off runs and flat timing |
+| hold buffers | under 10% of cell area | 3.35% of the partition's cell area (4,132 buffers), 2.51% of the top's (1,224) | make check-targets, R32 |
+| SLVT share | at most 28% of cells | 18.28% of the partition's cells, 15.83% of the top's | make check-targets, R32 |
+| partition utilization | 52% | 52.37% of the core on the final database (met; 54.7% in R14) | make check-targets, R32 |
+| plain channels | at most 12 um | 11.88 um horizontal channel | make check-targets, R32 |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.165% with ideal supplies at its M5 pins; top 0.913% over its M9 pins | R32 whole sign-off runs |
 | two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, d997161 |
 | two requests per cycle, one hot word | 2.0 | 2.000 (hot_word_rate) | bench workload, d997161 |
 | uncontended acquire latency | at most 12 cycles | 11 | bench workload, d997161 |
 | rates at WINDOW_DEPTH 16 and 24 | 2.0 | 2.000 and 2.000 at both | make bench-depths, d997161 |
-| size | about 106,000 cells, 24 SRAMs | 272,612 placed cells (4 x 62,285 + 23,472, fill aside), 24 SRAMs; R14's partition 52,441 cells with buffers and ties aside | sign-off runs R10, R11, R14 |
-| die | square, from 52% partition utilization | 319.14 x 319.14 um (101,850 um2), partitions 131.760 x 153.360 um, with the repair allowance; routed in R28 | specification, section 7; R25, R28 |
+| size | about 106,000 cells, 24 SRAMs | 278,785 placed cells (4 x 63,541 + 24,621, taps and fill aside), 24 SRAMs; sign-off's count over both levels 229,821 cells with buffers and ties aside (partition 52,441) | R32 whole sign-off runs |
+| die | square, from 52% partition utilization | 319.14 x 319.14 um (101,850 um2), partitions 131.760 x 153.360 um, with the repair allowance; routed in R28 and R32 | specification, section 7; R25, R28, R32 |
 
 ## Status
 
@@ -170,20 +168,36 @@ Closed:
 - Both levels routed and streamed to GDS (R10, R11), with their whole sign-off runs, the hand-off views (`make views`), flat timing of both levels in both modes at three corners, and the clock report (tap spread 0.5 ps, insertion 524.6 ps).
 - The memory row's wall found and answered in the flow (R12): memory clock gates beside their pins, and repair at global routing on the router's parasitics, which took the partition from -259.6 ps to 0.0 ps there (R14) where R10's placement estimates had read -6.6 ps.
 - Top pins clear of the M6 straps (0 of 362 west pins within spacing of a strap, against 52 in R11's floorplan), the H-tree at triple width, port buffers and tie fanout repair; the top trial routed with no marker (R13).
-- Shift mode: the 232 endpoints per partition copy that flat timing reports unconstrained are the walk registers' D pins, fed only by the pool, whose clock test mode holds off; with `scan_en` at 1 they capture `SI`, which is timed (`doc/implementation.rst`, section 9).
+- Shift mode: the 232 endpoints per partition copy that flat timing reports unconstrained are the walk registers' D pins, fed only by the pool, whose clock test mode holds off; with `scan_en` at 1 they capture `SI`, which is timed (`doc/implementation.rst`, section 9); flat timing counts them as known only when they are its whole list (failure case `flat_shift_unclocked`).
+- The top meets setup, hold and every slew limit in sign-off with its ECO stage in the chain, and flat timing of both levels meets setup and hold in both modes at all three corners (R32).
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Partition timing (R28 whole sign-off run): setup -27.1 ps at SS (21 endpoints, waiter pool walk state to the pool memory's address), hold -4.8 ps at FF in func and -3.0 ps in shift, slews over 0.32 ns on 61 pins at SS (to 0.3815 ns). The clock-pin slews of R14 are mended by the leaf split. No ECO is in the chain; a partition ECO trial on R28's routed database (R31) was killed for memory in its first route, started again, and had not finished when this README was written.
-- Top (R28 whole sign-off run): hold -5.5 ps at FF on 11 endpoints, the five worst scan paths between registers of the ingress buffer and the request crossbar; 3 slew pins at SS and one at TT; DRC passes. The ECO stage met hold and setup on the trial top R29 (out of the chain).
-- `make signoff` from a clean checkout ran at f6a638a (R28) through both levels' GDS, the partition's whole sign-off run, the top's flow and sign-off run and the own checks in about 5.6 hours (20:30 to 02:05); the chain fits in one session on this machine now.
-- The partition's detailed route takes 3.2 hours on 12 threads (82 minutes in R14): its markers gather in one square of the waiter pool where eight clock gates and their BUFx12 tree buffers stand packed with the tree's double-spacing rule nets (R28). A tree stage without the rule and with clock cells padded is the next trial; it has not been routed.
-- The partition's ECO stage is out of the chain (the top's is in since R30): no run of it has improved every figure of the partition (table above; R22 met setup and the clock-pin slew limit but took hold to -25.4 ps at FF), and on the top it first finished on the trial R29, where sign-off's slack check then met setup and hold (its cells on the ports are kept, so 3 output port slews stayed).
-- Top flow margins: a 25 ps port hold margin and a 250 ps slew limit in the top's flow SDC (R16, R18) improved port hold and slews but failed the clocks check (ingress capture registers 96 to 105 ps after the mean), which came with the slew limit (R18 had it alone). The slew limit stays out; the hold margin is back alone in the top's flow SDC (commit abfabae), and the trial top R27 met hold on every port path with it (sign-off's slack check, on views of R26's globally routed partition); R28's top, the first of the chain with it, has no port path among its five worst hold misses.
+- Partition (R32 whole sign-off run, ECO stage in the chain): setup
+  -12.4 ps at SS on 22 endpoints from `rst_n`, through a buffer clone
+  that the ECO's setup repair made (217.7 ps once routed); 2 pins over
+  0.32 ns slew at SS, an OAI22x1 on a 58 um net and its load, which the
+  same repair upsized. Hold, clocks and every other check pass. The ECO
+  stage now repairs setup without clones or new buffers and buffers slow
+  drivers (commits 412256c and a3178d7); neither has run in a whole
+  chain. A trial of both on R28's routed partition (R33) was routing when this README was written.
+- The top's whole run (R32) fails only on its stale slack and electrical
+  rows (removed since) and has levels open while the partition's run is
+  open; the next whole run should show it.
+- `make signoff`: R32 reused R28's build folder for the stages whose
+  inputs had not changed and took about 3 hours; from a clean clone the
+  chain now takes about 5.6 hours (R28) plus the partition's ECO (1.9
+  hours in R32), which is more than one session on this machine. The
+  partition's detailed route (3.2 hours in R28) and the ECO's route (1.8
+  hours) spend most of their time in one square of the waiter pool where
+  eight clock gates and their BUFx12 tree buffers stand packed with the
+  tree's double-spacing rule nets, each round there running on one
+  thread. A tree stage without the rule and with clock cells padded is
+  the next trial; it has not been routed.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
-- The top's whole run cannot pass `levels` while the partition's run fails (R28).
-- Size: the partition is 2.7 times its planned 23,000 cells at the smallest accepted window depth, and the die is 319.14 um (routed in R28) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
+- Mutants: 4 of the top's 30 mutants survive (two window acquire counters, a statistics counter bit and the initialiser's done flag, as sign-off's mutants check lists them); the check passes, and no better test has been written for them yet.
+- Size: the partition is 2.7 times its planned 23,000 cells at the smallest accepted window depth, and the die is 319.14 um (routed in R28 and R32) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 
 ## Using the repository
