@@ -545,11 +545,11 @@ global route    ``flow/lib/global_route.tcl``  ``5_1_grt.odb``   routing with th
 detailed route  ``flow/lib/detail_route.tcl``  ``5_2_route.odb`` up to 64 rounds, DRC report
 ECO             ``flow/lib/eco.tcl``           ``5_3_eco.odb``   extraction, setup and hold repair on
                                                                  extracted parasitics, new and resized
-                                                                 cells placed, their nets rerouted;
-                                                                 out of the chain (below)
+                                                                 cells placed, their nets rerouted
+                                                                 (below)
 final           ``flow/lib/final.tcl``         ``6_final.*``     fill and decap of every threshold
                                                                  voltage, DEF, netlist, SPEF, final
-                                                                 reports, read from ``5_2_route``
+                                                                 reports, read from ``5_3_eco``
 GDS             ``klayout`` in ``mk/flow.mk``  ``6_final.gds``   the DEF streamed with the cells' GDS
 =============== ============================== ================= ========================================
 
@@ -564,8 +564,9 @@ Placement estimates had shown the partition of run R10 at -6.6 ps where
 extraction found -629.2 ps. In run R06 the partition's incremental reroute
 after such a repair did not end within 45 minutes, with the banks' memory
 nets still around the memory row; with any overflow left the stage
-repairs nothing, since the router's parasitics are then not available. The ECO stage is out of the chain (``FINAL_SOURCE`` is
-``5_2_route``). Its first trial took every net again over the wires still
+repairs nothing, since the router's parasitics are then not available.
+The final stage of both levels reads the ECO stage's database
+(``TOP_FINAL_SOURCE`` and ``PARTITION_FINAL_SOURCE`` in ``mk/flow.mk``). Its first trial took every net again over the wires still
 in the database (run R10). Two causes were found on the top of run R11:
 extraction re-encodes every wire of the database it reads and drops the
 router's patch shapes (39,179 there), so the stage now extracts in a
@@ -614,8 +615,24 @@ kit's L, R and SL cells share outline and pins), and setup repair swaps
 no pins. So changed, the stage met setup at every corner in R22 (+12.9
 ps at SS) with no clock pin over 60 ps, but hold fell from -4.8 to -25.4
 ps at FF, on 49 window slot registers whose capture clocks, behind the
-split nets, now arrive 67 to 80 ps after their launch clocks. The stage stays out of the
-chain until a run improves every figure. The partition's timing views are
+split nets, now arrive 67 to 80 ps after their launch clocks.
+
+The stage entered the top's chain after it met setup, hold and every
+slew in sign-off's checks on R28's routed top (R30), and the partition's
+in R32. Input ports are timed there against sign-off's budget (a minimum
+input delay of 0 from the mean clock arrival) instead of the flow's
+25 ps port hold margin, and the nets on the block's ports keep their
+wires, since a rerouted port net left an M6 pin unreached in R29
+(DRT-0206). ``repair_design`` judges slew without wire resistance, so it
+left 8 of the partition's 69 pins over 0.32 ns (R32); the stage then puts
+a buffer beside each driver whose own slew is over the limit, or at the
+centre of a net's slow far loads, and does so again after timing repair,
+whose larger cells load routed nets more. In R32 the partition's setup
+went from -27.1 to -12.4 ps at SS and hold from -4.8 to +3.2 ps at FF,
+with 2 slew pins left. Both misses came from setup repair: a gate clone on
+the ``rst_n`` tree that read 217.7 ps once routed, and an upsized load at
+the far end of a 58 um net. Setup is now repaired by sizing and
+threshold-voltage swaps alone, without clones or new buffers. The partition's timing views are
 written from its final database and SPEF, one session per corner (slow, typical, fast), without port drivers
 and without derates, since the top applies both to the whole path.
 
