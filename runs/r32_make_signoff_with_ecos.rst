@@ -110,6 +110,36 @@ Own checks
 * Scan shift: 20 chains passed on the final netlists; reset simulation:
   6 passed.
 
+Excerpt of the fast func session's flat timing report
+(``build/flat_timing/func_fast.rpt``), its header and the worst hold
+path's ends:
+
+.. code-block:: text
+
+    Flat timing of serchio_hn, mode func, corner fast (FF)
+
+    top netlist        build/flow/serchio_hn/6_final.v
+    top SPEF           build/flow/serchio_hn/6_final.spef
+    partition netlist  build/flow/lock_partition/6_final.v
+    partition SPEF     build/flow/lock_partition/6_final.spef, once per copy
+    copies             u_partition0 u_partition1 u_partition2 u_partition3
+    constraints        constraints/serchio_hn.func.sdc
+    leaf instances     278809
+    parasitics         every loaded net; 4110 drivers without loads left out
+    derates            cells and nets 0.95 early, 1.05 late; memories 0.90 and 1.10
+    CRPR               on, same_pin
+
+    Constraint checks
+    none
+    ...
+    Hold, worst paths of each group
+    Startpoint: u_partition2/g_bank[3].u_pipeline/forward_word[19]$_DFF_P_
+    Endpoint: u_partition2/g_bank[3].u_pipeline/op[145]$_DFF_P_
+                                   3.2   slack (MET)
+
+The slow session's worst setup path runs inside partition 1, from a lane
+read pointer to a lane entry's clock gate enable (+12.4 ps).
+
 What it decided
 ===============
 
