@@ -1373,6 +1373,10 @@ package serchio_test_pkg;
       for (int p = 0; p < PARTITIONS; p++)
         pool_contention(p);
 
+      // (e) Steps of four readers appended to bank 3 lists
+      for (int p = 0; p < PARTITIONS; p++)
+        merged_appends(p);
+
       // (c) Writers flood two words of one partition until the pool is full
       word = bank_words[3][0][111];
       other = bank_words[3][2][112];
@@ -1452,6 +1456,60 @@ package serchio_test_pkg;
       void'(post(1, READ_RELEASE, late, 0, 246));
       void'(post(1, READ_RELEASE, late, 0, 247));
       settle(1500);
+    endtask
+
+    // Readers arrive on both ports in every cycle at held words of bank 3.
+    // The first word's steps fill the bank's pool write queue, so the
+    // second word's entries wait behind them and fill to four readers, its
+    // first step included. Each round starts after a different number of
+    // single appends, which moves the ready-queue position of the steps.
+    task merged_appends(int p);
+      int        words [2];
+      int        history [$];
+      int        granted;
+      int        id;
+      for (int round = 0; round < 4; round++) begin
+        words[0] = bank_words[p][3][116 + round];
+        words[1] = bank_words[p][3][122 + round];
+        foreach (words[w])
+          call(w, WRITE_ACQUIRE, words[w], 0, 250 + 2 * round + w, GRANT, 0, "hazard e: owner acquires");
+
+        // Single appends, then the merged bursts
+        for (int n = 0; n < round; n++) begin
+          void'(post(1, READ_ACQUIRE, words[0], 0, next_requester()));
+          wait_cycles(12);
+        end
+        align(8, 8);
+        foreach (words[w])
+          for (int n = 0; n < 8; n++)
+            for (int port = 0; port < 2; port++)
+              send(port, request_flit(READ_ACQUIRE, words[w], 0, next_requester()));
+        flush();
+
+        // Every reader granted once by the walks, then released
+        foreach (words[w])
+          void'(post(w, WRITE_RELEASE, words[w], 0, 250 + 2 * round + w));
+        settle(1500);
+        foreach (words[w]) begin
+          history = word_requests[words[w]];
+          granted = 0;
+          foreach (history[k]) begin
+            id = history[k];
+            if (requests[id].opcode != READ_ACQUIRE)
+              continue;
+            if (requests[id].answered && requests[id].status == GRANT) begin
+              void'(post(k % 2, READ_RELEASE, words[w], 0, requests[id].requester));
+              granted++;
+            end else begin
+              mismatch($sformatf("hazard e: reader not granted after the release: %s", describe(id)));
+            end
+          end
+          if (granted != 16 + (w == 0 ? round : 0))
+            mismatch($sformatf("hazard e: %0d readers granted on word %0d, expected %0d", granted, words[w],
+                               16 + (w == 0 ? round : 0)));
+        end
+        settle(1500);
+      end
     endtask
 
     // ==========================================================================
