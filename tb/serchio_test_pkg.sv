@@ -1377,6 +1377,10 @@ package serchio_test_pkg;
       for (int p = 0; p < PARTITIONS; p++)
         merged_appends(p);
 
+      // (f) Releases in a bank while its other walk slot runs
+      for (int p = 0; p < PARTITIONS; p++)
+        releases_beside_walk(p);
+
       // (c) Writers flood two words of one partition until the pool is full
       word = bank_words[3][0][111];
       other = bank_words[3][2][112];
@@ -1510,6 +1514,79 @@ package serchio_test_pkg;
         end
         settle(1500);
       end
+    endtask
+
+    // A list of 48 readers on one word of bank 1 is walked for about 240
+    // cycles. Meanwhile twelve other words of the bank are released two at a
+    // time, one on each port in the same cycle. The second release waits
+    // while the first holds the free walk slot, and must go once the first
+    // is found to start no walk, not when the running walk ends.
+    task releases_beside_walk(int p);
+      int        word;
+      int        held [12];
+      bit [19:0] release_keys [2];
+      int        history [$];
+      int        granted [$];
+      int        id;
+      int        waiting;
+      longint    limit;
+      word = bank_words[p][1][20];
+      for (int n = 0; n < 12; n++)
+        held[n] = bank_words[p][1][21 + n];
+      call(0, WRITE_ACQUIRE, word, 0, 260, GRANT, 0, "hazard f: owner of the walked word acquires");
+      foreach (held[n])
+        call(n % 2, WRITE_ACQUIRE, held[n], 0, 261 + n, GRANT, 0, "hazard f: owner acquires");
+
+      // Queued readers, then the walk
+      align(8, 8);
+      for (int n = 0; n < 24; n++)
+        for (int port = 0; port < 2; port++)
+          send(port, request_flit(READ_ACQUIRE, word, 0, next_requester()));
+      flush();
+      void'(post(0, WRITE_RELEASE, word, 0, 260));
+      wait_cycles(20);
+
+      // Releases of the other words while the walk runs
+      for (int n = 0; n < 12; n += 2) begin
+        align(1, 1);
+        release_keys[0] = post(0, WRITE_RELEASE, held[n], 0, 261 + n);
+        release_keys[1] = post(1, WRITE_RELEASE, held[n + 1], 0, 262 + n);
+        limit = cycle + 40;
+        while (!(answered(release_keys[0]) && answered(release_keys[1])) && cycle < limit)
+          tick();
+        foreach (release_keys[k]) begin
+          if (!answered(release_keys[k]))
+            mismatch($sformatf("hazard f: release of word %0d not answered within 40 cycles during the walk",
+                               held[n + k]));
+          await(release_keys[k], RELEASED, 0, "hazard f: release during the walk");
+        end
+      end
+
+      // The walk must still run after the last release
+      history = word_requests[word];
+      waiting = 0;
+      foreach (history[k])
+        if (requests[history[k]].opcode == READ_ACQUIRE && !requests[history[k]].answered)
+          waiting++;
+      if (waiting == 0)
+        mismatch("hazard f: walk over before the last release, so the releases did not meet it");
+      settle(1500);
+
+      // Every reader granted once by the walk, then released
+      history = word_requests[word];
+      granted.delete();
+      foreach (history[k]) begin
+        id = history[k];
+        if (requests[id].opcode != READ_ACQUIRE)
+          continue;
+        if (requests[id].answered && requests[id].status == GRANT)
+          granted.push_back(id);
+        else
+          mismatch($sformatf("hazard f: reader not granted after the release: %s", describe(id)));
+      end
+      foreach (granted[k])
+        void'(post(k % 2, READ_RELEASE, word, 0, requests[granted[k]].requester));
+      settle(1500);
     endtask
 
     // ==========================================================================
