@@ -1381,6 +1381,9 @@ package serchio_test_pkg;
       for (int p = 0; p < PARTITIONS; p++)
         releases_beside_walk(p);
 
+      // (g) Waiter writes while eight walks read the pool
+      walks_against_writes(0);
+
       // (c) Writers flood two words of one partition until the pool is full
       word = bank_words[3][0][111];
       other = bank_words[3][2][112];
@@ -1586,6 +1589,96 @@ package serchio_test_pkg;
       end
       foreach (granted[k])
         void'(post(k % 2, READ_RELEASE, word, 0, requests[granted[k]].requester));
+      settle(1500);
+    endtask
+
+    // Both walk slots of every bank of one partition walk a list of 20
+    // readers, so walk reads wait at the pool port in most cycles. Single
+    // readers then queue on a held word of bank 0, one step each, and a
+    // FETCH_ADD of that bank follows them. Pool reads and writes alternate,
+    // so the reader steps find write-queue room and the FETCH_ADD must not
+    // wait for the walks to end.
+    task walks_against_writes(int p);
+      int        lists [8];
+      int        held;
+      int        counter;
+      bit [19:0] add_key;
+      int        history [$];
+      int        id;
+      int        waiting;
+      longint    start;
+      foreach (lists[n])
+        lists[n] = bank_words[p][n % 4][40 + n / 4];
+      held = bank_words[p][0][50];
+      counter = bank_words[p][0][51];
+      foreach (lists[n])
+        call(n % 2, WRITE_ACQUIRE, lists[n], 0, 270 + n, GRANT, 0, "hazard g: owner of a list acquires");
+      call(0, WRITE_ACQUIRE, held, 0, 280, GRANT, 0, "hazard g: owner of the held word acquires");
+
+      // Lists, then all eight walks at once
+      align(8, 8);
+      for (int n = 0; n < 20; n++)
+        foreach (lists[k])
+          send(k % 2, request_flit(READ_ACQUIRE, lists[k], 0, next_requester()));
+      flush();
+      align(4, 4);
+      foreach (lists[n])
+        void'(post(n % 2, WRITE_RELEASE, lists[n], 0, 270 + n));
+      wait_cycles(30);
+
+      // Waiter writes of bank 0, then a FETCH_ADD behind them
+      align(8, 8);
+      for (int n = 0; n < 8; n++) begin
+        void'(post(0, READ_ACQUIRE, held, 0, next_requester()));
+        send_idle(0, 1);
+      end
+      add_key = post(0, FETCH_ADD, counter, 3, 281);
+      start = cycle;
+      while (!answered(add_key) && cycle < start + 60)
+        tick();
+      if (!answered(add_key))
+        mismatch("hazard g: FETCH_ADD behind queued readers not answered within 60 cycles while the walks run");
+      await(add_key, GRANT, 0, "hazard g: FETCH_ADD behind queued readers");
+
+      // The walks must still run when it is answered
+      waiting = 0;
+      foreach (lists[n]) begin
+        history = word_requests[lists[n]];
+        foreach (history[k])
+          if (requests[history[k]].opcode == READ_ACQUIRE && !requests[history[k]].answered)
+            waiting++;
+      end
+      $display("hazard g: FETCH_ADD answered %0d cycles after it was sent, %0d walked readers still waiting",
+               answer_cycle(add_key) - start, waiting);
+      if (waiting == 0)
+        mismatch("hazard g: walks over before the FETCH_ADD was answered, so it did not meet them");
+      settle(2000);
+
+      // Queued readers granted, then every lock released
+      void'(post(0, WRITE_RELEASE, held, 0, 280));
+      settle(1000);
+      foreach (lists[n]) begin
+        history = word_requests[lists[n]];
+        foreach (history[k]) begin
+          id = history[k];
+          if (requests[id].opcode != READ_ACQUIRE)
+            continue;
+          if (requests[id].answered && requests[id].status == GRANT)
+            void'(post(n % 2, READ_RELEASE, lists[n], 0, requests[id].requester));
+          else
+            mismatch($sformatf("hazard g: reader not granted after the release: %s", describe(id)));
+        end
+      end
+      history = word_requests[held];
+      foreach (history[k]) begin
+        id = history[k];
+        if (requests[id].opcode != READ_ACQUIRE)
+          continue;
+        if (requests[id].answered && requests[id].status == GRANT)
+          void'(post(1, READ_RELEASE, held, 0, requests[id].requester));
+        else
+          mismatch($sformatf("hazard g: reader of the held word not granted: %s", describe(id)));
+      end
       settle(1500);
     endtask
 
