@@ -358,7 +358,19 @@ walk_hazards       (a) waiter R1, the owner releases, a WRITE_ACQUIRE arrives 2 
                    all four banks, then two readers and the owner's release on
                    a sixth word of bank 0; the two must be granted values 0 and
                    1. The two bank 0 lists are released in one cycle, and every
-                   queued reader must be granted once.
+                   queued reader must be granted once. (e) in every partition,
+                   four rounds of two held words of bank 3 that take 16 readers
+                   each in 8 cycles on both ports, after 0 to 3 single readers;
+                   the first list fills the pool write queue, so the second
+                   queues in steps of four. Every reader must be granted once.
+                   (f) in every partition, a 48-reader list of bank 1 is walked
+                   while twelve other held words of the bank are released two
+                   per cycle; each release must be answered within 40 cycles,
+                   and the walk must still run after the last. (g) in partition
+                   0, both walk slots of every bank walk 20-reader lists, then
+                   8 single readers queue on a held word of bank 0 and a
+                   FETCH_ADD of the bank follows; it must be answered within
+                   60 cycles while the walks still run.
 pool_pressure      Three phases, each word on one port. (1) Both ports burst into  L2, S1, S3
                    two banks of one partition at a time: an owner takes a word,
                    1 to 7 readers, fetch-and-adds of 0 and writers follow, and
@@ -587,8 +599,43 @@ Mutant Change                                       Reason
                                                     acquire-release rates as without it.
 ====== ============================================ ================================================
 
+At the partition level the two survivors over all modules and three of the
+control survivors are listed below. Phases (e) to (g) of walk_hazards were
+added for the first three. Each was run against a scratch copy of the RTL
+with its mutant, and walk_hazards failed in its own phase.
+
+====== ============================================ ================================================
+Mutant Change                                       Caught by, or reason
+====== ============================================ ================================================
+0      bank 3 ready-queue read index                walk_hazards (e). A first step of four readers
+       ``ready_pointer + 4`` with bit 1 stuck at 0  takes its tail from the wrong ready slot, which
+                                                    another waiter also holds. Readers of bank 3
+                                                    got no response after the release.
+21     walk-slot count takes ``issue_valid[1]`` as  walk_hazards (f). The second of two releases
+       1, so a release held back for one cycle      waits while the first holds the free walk slot,
+       counts itself in the next (bank 1)           then counts itself and waits for the running
+                                                    walk to end. The release was not answered
+                                                    within 40 cycles.
+101    ``prefer_read`` loads 1 instead of           walk_hazards (g). Walk reads take the pool port
+       ``do_write``                                 whenever one waits, so the waiter writes of bank
+                                                    0 wait for the walks to end. The FETCH_ADD
+                                                    behind the queued readers was answered after
+                                                    149 cycles, once every walk was over.
+95     ready-entry clock gate enabled while the     No input reaches a difference. The extra load
+       free map is empty                            goes to the slot just past the bank's ready
+                                                    count, which no step takes, and a refill writes
+                                                    that slot again before it is counted.
+105    bit 2 of the pool read pointer inverted      Changes only which waiting walk slot reads the
+                                                    pool first, and the read data still goes to the
+                                                    slot that was granted. The order and timing of
+                                                    walk steps on different words are free in the
+                                                    interface specification, so no check at the
+                                                    ports can tell it from the design. walk_hazards
+                                                    passes with it.
+====== ============================================ ================================================
+
 8 Coverage
-==========
+============
 
 Sign-off's coverage check was run on both levels with the 12 runs. The
 results are listed below.
