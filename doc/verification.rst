@@ -233,8 +233,8 @@ ahb word asked from row 128 ahb               no spare word in partition 1 bank 
 flood cut to 300 cycles     pool_pressure     no RETRY in partitions 0 to 3, in both passes
 =========================== ================= ================================================
 
-The three phases added for the mutants (section 7) were each seen to fail
-on their mutant, which is the fault they are written for. Two of their
+The phases added for the mutants (section 7) were each seen to fail on
+their mutant, which is the fault they are written for. Two of their
 set-up checks were not seen to fail: the test-mode phase's check that its
 set-up responses left on both ports, and its check that every request of
 a batch was answered.
@@ -544,7 +544,10 @@ level it caught 26 of the 30 mutants drawn over all modules (26 needed) and
 that had no test before: a walk step that no longer waits for the queued pool
 write of its entry (6), a walk start on a busy walk slot (103) and a free-map
 entry cleared in every cycle (105). The partition level caught 28 of 30 and
-17 of 20, with one more control mutant proved equivalent, and passes.
+17 of 20, with one more control mutant proved equivalent, and passes. With
+phases (e) to (g) of walk_hazards, which were written for three of its
+survivors, it catches 30 of 30 and 18 of 20, and the top level still
+catches 26 of 30 and 20 of 20.
 
 Before the last phases of reset, same_word_pairs and grant_burst were added,
 the top level caught 23 of 30. The three mutants that these phases catch are
