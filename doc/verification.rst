@@ -638,7 +638,7 @@ Mutant Change                                       Caught by, or reason
 ====== ============================================ ================================================
 
 8 Coverage
-============
+==========
 
 Sign-off's coverage check was run on both levels with the 12 runs. The
 results are listed below.

@@ -160,7 +160,7 @@ Closed:
 - Interface specification, specification, integration notes and review table (`doc/`).
 - Murphi models of the lock protocol and the partition pipeline; `make model` passes and finds each of the plan's three known faults in its plan variant.
 - Full RTL of both levels at `WINDOW_DEPTH` 8, the accepted depth nearest the planned size, frozen at 7abdb24 (specification, section 13).
-- Self-checking testbench with twelve runs (19 to 23 s together); every run passes on the RTL, and sign-off's bench, mutants and coverage checks pass at both levels (top 26 of 30 mutants, 100% of lines and branches at both levels).
+- Self-checking testbench with twelve runs (19 to 23 s together); every run passes on the RTL, and sign-off's bench, mutants and coverage checks pass at both levels (top 26 of 30 mutants, partition 30 of 30 and 18 of 20 control mutants, 100% of lines and branches at both levels).
 - Constraints of both modes; sign-off's early run passes lock, sdc, constrained and exceptions at both levels (partition again on R14's placement).
 - Scan swapped and stitched by location (4 chains per partition, 4 at the top, 20 chain ports); the gate-level shift simulation passes on every chain of the placed netlists, and no control output is unknown after reset.
 - The top's scripted H-tree on M6 and M7, with the four taps within 0.4 ps of each other at placement.
@@ -196,7 +196,7 @@ Open, each listed in `signoff/pending` where it is a miss:
   the next trial; it has not been routed.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
-- Mutants: 4 of the top's 30 mutants survive (two window acquire counters, a statistics counter bit and the initialiser's done flag, as sign-off's mutants check lists them); the check passes, and no better test has been written for them yet.
+- Mutants: the top's mutants check catches 26 of 30 and the partition's 30 of 30 and 18 of 20 (phases (e) to (g) of walk_hazards were written for three partition survivors). The six left are written up in the verification notes, section 7: three that no input reaches (a statistics counter's bit 30, the partition initialiser's done flag at the top, a ready-entry clock gate enable) and three that change only the timing of walk steps, on which the interface specification sets no bound (two window acquire counters and the pool read pointer).
 - Size: the partition is 2.7 times its planned 23,000 cells at the smallest accepted window depth, and the die is 319.14 um (routed in R28 and R32) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 
