@@ -16,8 +16,8 @@ The design is **not signed off**. The RTL is frozen at commit 7abdb24.
 
 **R32** is the latest `make signoff THREADS=12`, with the ECO stage in
 both levels' chains (`runs/r32_make_signoff_with_ecos.rst`). It ran in a
-clone of commit 95df0d3 (062d539 from before the partition's ECO ended:
-flat timing only) whose build folder was a copy of R28's, so the stages
+clone of commit 95df0d3, which took 062d539 (flat timing only) while the
+partition's ECO ran, and whose build folder was a copy of R28's, so the stages
 whose inputs were unchanged in content were reused: the partition
 through its detailed route and the top through its routing (the top's
 clock tree stage ran again on the new partition views and wrote the same
@@ -47,7 +47,9 @@ database).
   threshold voltage only, without gate clones or new buffers (commit
   412256c), and buffers slow drivers and checks slews again after timing
   repair (commit a3178d7). These are aimed at both remaining partition
-  misses; they have not yet run in a whole chain. Trial R33 runs the first on R28's routed partition; it was routing when this README was written (`runs/r33_partition_eco_without_clones.rst`).
+  misses; they have not yet run in a whole chain. The testbench's
+  walk_hazards run gained three phases for mutant survivors after R32,
+  whose sign-off runs used the bench before them. Trial R33 runs the first on R28's routed partition; it was routing when this README was written (`runs/r33_partition_eco_without_clones.rst`).
 
 **R28** is the latest `make signoff` from a clean clone (commit f6a638a,
 `runs/r28_clean_make_signoff.rst`): about 5.6 hours on this machine,
