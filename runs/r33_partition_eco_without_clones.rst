@@ -25,4 +25,10 @@ overflowing cells.
 
 The slow-driver buffering of commit a3178d7 is not in this trial.
 
-RESULT
+Its detailed route left 1,923 markers after the first pass (R32: 1,945),
+634 after round 1, 75 after round 2, 13 after rounds 4 to 6 and 2 after
+rounds 7 and 8; each round from the fourth ran mostly on one thread,
+around the waiter pool's packed clock gates. The route was still
+running, in round 9 with 2 markers, when the work was landed, so R33 has
+no routed result and sign-off was not run on it; it decides nothing
+yet.
