@@ -50,7 +50,7 @@ R30   serchio_hn     ECO              8      +36.5      0            +5.0    0  
 R31   lock_partition ECO (stopped)    8      --         --           --      16         --     --           r31_partition_eco_on_r28.rst
 R32   lock_partition final (GDS)      8      -12.4      -154.3       +3.2    16         0      8,985        r32_make_signoff_with_ecos.rst
 R32   serchio_hn     final (GDS)      8      +36.5      0            +5.0    0          0      3,580        r32_make_signoff_with_ecos.rst
-R33   lock_partition ECO (routing)    8      --         --           --      16         2      --           r33_partition_eco_without_clones.rst
+R33   lock_partition ECO (trial)      8      +5.9       0            +3.5    16         0      --           r33_partition_eco_without_clones.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -84,6 +84,5 @@ route stages'. R30's come from sign-off's slack check on its final
 database, its area from the ECO stage's report. R31 did not finish; its overflow
 is the ECO's global route of the changed nets. R32's slacks and areas come from both levels' whole sign-off
 runs (setup at SS, hold at FF); the partition's overflow is its ECO's
-global route of the changed nets. R33 had not finished its ECO
-route when the work was landed; its DRC count is the router's markers
-then.
+global route of the changed nets. R33's come from sign-off's slack check on its final
+database (setup at SS, hold at FF).

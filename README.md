@@ -49,7 +49,11 @@ database).
   repair (commit a3178d7). These are aimed at both remaining partition
   misses; they have not yet run in a whole chain. The testbench's
   walk_hazards run gained three phases for mutant survivors after R32,
-  whose sign-off runs used the bench before them. Trial R33 runs the first on R28's routed partition; it was still routing (2 markers in round 9) when this README was written (`runs/r33_partition_eco_without_clones.rst`).
+  whose sign-off runs used the bench before them. Trial R33 ran the first on R28's routed partition
+  (`runs/r33_partition_eco_without_clones.rst`): sign-off's slack,
+  electrical, routing and clocks checks on its final database met every
+  item (setup +5.9 ps at SS, hold +3.5 ps at FF, worst slew 0.3103 ns);
+  the other checks and the top were not run on it.
 
 **R28** is the latest `make signoff` from a clean clone (commit f6a638a,
 `runs/r28_clean_make_signoff.rst`): about 5.6 hours on this machine,
@@ -182,7 +186,7 @@ Open, each listed in `signoff/pending` where it is a miss:
   same repair upsized. Hold, clocks and every other check pass. The ECO
   stage now repairs setup without clones or new buffers and buffers slow
   drivers (commits 412256c and a3178d7); neither has run in a whole
-  chain. A trial of the first on R28's routed partition (R33) had 2 route markers left in round 9 of its detailed route when this README was written.
+  chain. On R28's routed partition the first met setup (+5.9 ps), hold and every slew limit in sign-off's timing checks (trial R33), so the next whole run is expected to close both.
 - The top's whole run (R32) fails only on its stale slack and electrical
   rows (removed since) and has levels open while the partition's run is
   open; the next whole run should show it.
