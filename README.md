@@ -214,7 +214,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 | `make bench` | the twelve testbench runs on Verilator, logs in `build/bench/logs` |
 | `make bench-depths` | the workload run at `WINDOW_DEPTH` 16 and 24 |
 | `make model` | the Murphi models (needs Debian's `rumur`), outside CI |
-| `make final-partition`, `make final-top` | each level through routing and GDS; the top's final stage reads its ECO stage (`make eco-top`), the partition's reads the detailed route (`PARTITION_FINAL_SOURCE=5_3_eco` takes `make eco-partition` in); `ECO_RESUME=1` in the environment restarts a stopped ECO at its detailed route |
+| `make final-partition`, `make final-top` | each level through routing, its ECO stage (`make eco-partition`, `make eco-top`) and GDS; `PARTITION_FINAL_SOURCE=5_2_route` or `TOP_FINAL_SOURCE=5_2_route` leaves a level's ECO out, and `ECO_RESUME=1` in the environment restarts a stopped ECO at its detailed route |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlists, SPEF, SDC and the clock report |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level and the project's own checks; takes hours |
 | `make scan-shift`, `make xprop` | the gate-level scan shift and reset simulations (Icarus) |
