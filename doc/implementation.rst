@@ -707,7 +707,7 @@ pool's read data. The pool's clock gate is enabled by
 arrival. With ``scan_en`` at 1 these flops capture ``SI``, whose paths are
 timed; their D pins capture nothing in shift, so no constraint is added.
 Sign-off's ``constrained`` check passes in shift mode at both levels.
-The flat session counts these pins (``known_unconstrained`` in its
+The flat session counts these pins (``known_endpoints`` in its
 status) and does not miss on them when every unconstrained endpoint that
 ``check_setup`` lists is such a pin and the list is the whole count; any
 other endpoint, or any other finding, is a constraint miss. Its failure

@@ -182,9 +182,9 @@ MACRO_LEFS      := $(foreach master,fakeregfile_128x64 fakeram7_256x32 fakeram_2
 # $(5) the stage that the final stage reads: 5_2_route (detailed route) or
 # 5_3_eco (the ECO on it), for each level on its own.
 # The top's ECO met setup, hold and every slew in sign-off's checks on
-# R28's routed top (run R30). The partition's ECO repaired setup and hold
-# on R28's routed partition in its own estimate (run R31) and now buffers
-# the far loads of slow nets as well; its routed result is judged in R32.
+# R28's routed top (run R30). The partition's took setup from -27.1 to
+# -12.4 ps and hold from -4.8 to +3.2 ps in R32, and without gate clones
+# it met setup, hold and slew in sign-off's checks on R28's partition (R33).
 PARTITION_FINAL_SOURCE ?= 5_3_eco
 TOP_FINAL_SOURCE       ?= 5_3_eco
 

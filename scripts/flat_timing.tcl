@@ -398,7 +398,7 @@ foreach {label value} [list \
   boundary_hold_ps  $boundary_hold \
   slack_margin_ps   [format %.1f $slack_margin] \
   constraint_checks [expr {$unchecked eq "" ? "clean" : "issues"}] \
-  known_unconstrained $known_unconstrained \
+  known_endpoints   $known_unconstrained \
   clock_report      [expr {$clock_status eq "" ? "none" : $clock_status}] \
   runtime_s         [expr {[clock seconds] - $started}] \
   status            $verdict] {

@@ -251,9 +251,15 @@ proc eco_slew_violators {} {
 # buffer drives the slow loads from their centre. The stage runs this
 # before the timing repair and again after it, since the repair's larger
 # cells load routed nets more.
+proc eco_pin_location {name} {
+  global block
+  set location [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  return [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]]
+}
+
 proc eco_buffer_slow_nets {} {
   global block
-  set micron [$block getDbUnitsPerMicron]
   set drivers 0
   set loads 0
   dict for {net pins} [eco_slew_violators] {
@@ -266,28 +272,23 @@ proc eco_buffer_slow_nets {} {
       if {[get_property [get_pins $name] direction] eq "output"} { set driver $name }
     }
     if {$driver ne ""} {
-      set location [[[sta::sta_to_db_pin [get_pins $driver]] getInst] getLocation]
       insert_buffer -net [get_nets $net] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name eco_drive \
-        -location [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]]
+        -location [eco_pin_location $driver]
       incr drivers
       continue
     }
+
+    # Centre of the slow loads
     set x 0.0
     set y 0.0
     foreach name $pins {
-      set location [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation]
-      set x [expr {$x + [lindex $location 0]}]
-      set y [expr {$y + [lindex $location 1]}]
+      lassign [eco_pin_location $name] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $pins]}]
+      set y [expr {$y + $pin_y / [llength $pins]}]
     }
-    set x [expr {$x / [llength $pins] / $micron}]
-    set y [expr {$y / [llength $pins] / $micron}]
-    if {[llength $pins] == 1} {
-      insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4f_ASAP7_75t_R -location [list $x $y] \
-        -buffer_name eco_far
-    } else {
-      insert_buffer -load_pins [get_pins $pins] -net [get_nets $net] -buffer_cell BUFx4f_ASAP7_75t_R \
-        -location [list $x $y] -buffer_name eco_far
-    }
+    set net_option [expr {[llength $pins] > 1 ? [list -net [get_nets $net]] : {}}]
+    insert_buffer -load_pins [get_pins $pins] {*}$net_option -buffer_cell BUFx4f_ASAP7_75t_R \
+      -location [list $x $y] -buffer_name eco_far
     incr loads
   }
   puts "eco: $drivers slow driver(s) and the slow far loads of $loads net(s) buffered"
