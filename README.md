@@ -101,12 +101,10 @@ runs on R16's routed partition:
 | R21 | leaf clock nets split | no clock pin over 60 ps (worst 57.0 ps), route clean after the first DRT-1231 restart; setup -178.3 ps, since rerouted nets of swapped cells went round bank 3's crowded rows; not taken |
 | R22 | threshold-voltage swaps touch no net, no pin swaps | setup +12.9 ps at SS (met at every corner), no clock pin over 60 ps (worst 58.3 ps), route clean after a DRT-1231 restart; hold -25.4 ps at FF (from -4.8), so not taken; sign-off not run on it |
 
-No run of the stage on the top has finished. In R16 a trial was stopped
-by hand in its route; a second trial, on a top rebuilt on R14's views at
-4 threads beside R21 and R22, repaired 12 slew violations and 353 hold
-endpoints (hold -29.7 ps at SS before it, +5.0 ps estimated after) and
-was stopped twice by a memory guard in its route, so that the
-partition's route beside it could go on.
+The first top runs of the stage did not finish: in R16 a trial was
+stopped by hand in its route, and a second, on a top rebuilt on R14's
+views, was stopped twice by a memory guard in its route. Its later runs
+(R29, R30, R32, R33) are described above.
 
 ![Placed top level: four partition copies around the central arm, route tables at its ends](doc/pictures/serchio_hn_placed.png)
 
@@ -117,14 +115,14 @@ The placed partition is in `doc/pictures/lock_partition_placed.png`.
 
 ![Routed partition: lock banks and pool along the north edge, units highlighted](doc/pictures/lock_partition_routed.png)
 
-The routed partition of run R28 (made by `make picture-partition-routed`):
+The routed partition of run R32, after its ECO stage (made by `make picture-partition-routed`):
 the four lock banks and the waiter pool in one row along the north edge,
 the ports on the east edge, and the units in their highlight colours, with
 signal and clock wiring.
 
 ![Routed top level: partition copies as blocks, the arm's logic and route tables, west pins over the partitions](doc/pictures/serchio_hn_routed.png)
 
-The routed top level of run R28 (made by `make picture-top-routed`): the
+The routed top level of run R32 (made by `make picture-top-routed`): the
 four partition copies drawn as their abstracts, the route-table pairs at
 the ends of the arm, the top's logic in its middle, the clock trunk in the
 horizontal channel, and the west pins' M6 wiring over the western copies.
@@ -203,7 +201,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
 - Mutants: the top's mutants check catches 26 of 30 and the partition's 30 of 30 and 18 of 20 (phases (e) to (g) of walk_hazards were written for three partition survivors). The six left are written up in the verification notes, section 7: three that no input reaches (a statistics counter's bit 30, the partition initialiser's done flag at the top, a ready-entry clock gate enable) and three that change only the timing of walk steps, on which the interface specification sets no bound (two window acquire counters and the pool read pointer).
-- Size: the partition is 2.7 times its planned 23,000 cells at the smallest accepted window depth, and the die is 319.14 um (routed in R28 and R32) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
+- Size: the partition has 52,441 cells with buffers and ties aside and 63,541 placed (R32), 2.3 and 2.8 times its planned 23,000, at the smallest accepted window depth, and the die is 319.14 um (routed in R28 and R32) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 
 ## Using the repository
