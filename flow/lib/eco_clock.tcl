@@ -205,3 +205,52 @@ proc clock_move_registers_to_leaves {} {
   }
   return $moved
 }
+
+# Drives the registers of every clock gate with at most max_sinks of them
+# from the first buffer below the gate, removing the buffers that the tree
+# builder put below that one, and returns the number of buffers removed.
+proc clock_collapse_small_gated_trees {max_sinks} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} continue
+    set first [lindex $loads 0]
+    if {![string match BUF* [[$first getMaster] getName]] || [$first getSourceType] ne "TIMING"} continue
+    set root [[$first findITerm Y] getNet]
+    set sinks {}
+    set buffers {}
+    set nets [list $root]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [$inst getSourceType] eq "TIMING"} {
+          lappend buffers $inst
+          set net [[$inst findITerm Y] getNet]
+          if {$net ne "NULL"} { lappend nets $net }
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {[llength $buffers] == 0 || [llength $sinks] > $max_sinks} continue
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    foreach buffer $buffers {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+    incr removed [llength $buffers]
+  }
+  return $removed
+}

@@ -32,8 +32,14 @@ foreach gate [flow_memory_clock_gates] {
 # SLVT buffers keep the insertion delay down, since the top's trunk adds to it.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_leaf_max_fanout 15
+# The tree's nets take the default rule, and a gate of at most 12
+# registers drives them through one buffer. The builder gave each ready
+# entry gate of the pool (8 registers) three BUFx12, and with its
+# double-spacing rule on their nets one pool row held 109 of the 111
+# route markers left after ten rounds of R28's detailed route (3.2 hours;
+# R36 without them: 27 minutes).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # Below each window slot's clock gate (53 registers) the tree builder
 # leaves leaf nets of 18 and 19 registers over about 20 x 25 um, which its
@@ -45,6 +51,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
 # between its buffer and a second one of the same master, before repair,
 # so that hold repair and routing see the final tree.
 source flow/lib/eco_clock.tcl
+set collapsed [clock_collapse_small_gated_trees 12]
+puts "cts: $collapsed tree buffer(s) below the first under gates of at most 12 registers removed"
 set split [clock_split_drivers [clock_wide_leaf_drivers $clock_leaf_max_fanout] cts_leaf_split]
 puts "cts: $split leaf clock net(s) of more than $clock_leaf_max_fanout sinks split"
 global_connect
@@ -64,6 +72,10 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 global_connect
 
+# Clock buffers and gates keep a site free on each side, so that their
+# pins stay reachable where several stand together.
+set_placement_padding -masters [concat $clock_buffers ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R] \
+  -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
