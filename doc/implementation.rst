@@ -496,6 +496,23 @@ the global router's parasitics of the stage's database: 44 pins over
 60 ps (worst 77.5 ps) on 6 leaf nets without the split (R23), none over
 60 ps (worst 55.2 ps) with it (R24).
 
+The builder gives every gated net a tree of its own. Each of the pool's 32
+ready entry gates clocks 8 registers within about 12 x 8 um, and got a root
+``BUFx12`` and two leaf ``BUFx12``, with the builder's double-spacing rule on
+the root net. In pool row 2 these stood within about 8 x 3 um, and that
+square held 109 of the 111 markers left after ten rounds of R28's detailed
+route, whose later rounds ran there on one thread (3.2 hours in all). The
+tree is therefore built without the rule, clock buffers and gates keep a
+site free on each side, and before the leaf split every gate of at most 12
+registers drives them from the first buffer below it, the buffers under
+that one being removed (88 on R28's placement). A gate alone is too weak
+for this: an ``ICGx1`` driving 12 registers reached 218 ps of slew. On R28's
+placement the routed result was clean after 8 rounds in 27 minutes on 6
+threads, with the earliest clock pin (now a ready entry register, where
+it was a memory) 9 ps earlier than before and setup +0.4 ps at global
+routing (trial R36). That tree has not yet been
+taken through the ECO stage and sign-off.
+
 7.2 Top clock tree
 ------------------
 

@@ -51,6 +51,10 @@ R31   lock_partition ECO (stopped)    8      --         --           --      16 
 R32   lock_partition final (GDS)      8      -12.4      -154.3       +3.2    16         0      8,985        r32_make_signoff_with_ecos.rst
 R32   serchio_hn     final (GDS)      8      +36.5      0            +5.0    0          0      3,580        r32_make_signoff_with_ecos.rst
 R33   lock_partition ECO (trial)      8      +5.9       0            +3.5    16         0      --           r33_partition_eco_without_clones.rst
+R34   lock_partition final (GDS)      8      +5.9       0            +3.5    16         0      8,985        r34_make_signoff_partition_closed.rst
+R34   serchio_hn     final (GDS)      8      +36.5      0            +5.0    0          0      3,580        r34_make_signoff_partition_closed.rst
+R35   lock_partition global route     8      0.0        0            --      --         --     9,050        r35_r36_partition_tree_trials.rst
+R36   lock_partition detailed route   8      +0.4       0            --      --         0      9,029        r35_r36_partition_tree_trials.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -85,4 +89,6 @@ database, its area from the ECO stage's report. R31 did not finish; its overflow
 is the ECO's global route of the changed nets. R32's slacks and areas come from both levels' whole sign-off
 runs (setup at SS, hold at FF); the partition's overflow is its ECO's
 global route of the changed nets. R33's come from sign-off's slack check on its final
-database (setup at SS, hold at FF).
+database (setup at SS, hold at FF). R34's come from both levels' whole sign-off
+runs, as R32's. R35's and R36's slacks and areas come from the global
+route stage's own report, and R36's DRC count from its detailed router.

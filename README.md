@@ -14,46 +14,37 @@ The design is **not signed off**. The RTL is frozen at commit 7abdb24.
 
 ### Where the figures come from
 
-**R32** is the latest `make signoff THREADS=12`, with the ECO stage in
-both levels' chains (`runs/r32_make_signoff_with_ecos.rst`). It ran in a
-clone of commit 95df0d3, which took 062d539 (flat timing only) while the
-partition's ECO ran, and whose build folder was a copy of R28's, so the stages
-whose inputs were unchanged in content were reused: the partition
-through its detailed route and the top through its routing (the top's
-clock tree stage ran again on the new partition views and wrote the same
-database).
+**R34** is the latest `make signoff THREADS=12`
+(`runs/r34_make_signoff_partition_closed.rst`). It ran in a clone of
+commit e822d40 whose build folder was a copy of R32's, so the stages whose
+inputs were unchanged in content were reused: the partition through its
+detailed route and the top through its routing. Both levels' ECO stages and
+everything after them ran again.
 
-- **Partition**: whole sign-off run SIGNOFF OPEN, 24 checks passed (DRC,
-  LVS, clocks, routing, IR drop, equivalence, rtl, gate-level simulation,
-  bench, coverage, mutants among them). Open: setup -12.4 ps at SS on 22
-  endpoints, all from `rst_n` through a buffer clone that the ECO's setup
-  repair made (met at TT and FF); 2 pins over 0.32 ns slew at SS (none
-  at TT or FF). Hold met at every corner in both modes (+3.2 ps at FF).
-  R28, without the ECO: -27.1 ps, hold -4.8 ps, 61 slew pins.
-- **Top** (on R32's partition views): whole sign-off run SIGNOFF FAIL with 25 checks
-  passed (DRC, LVS, clocks, routing, IR drop 0.913%, gate-level
-  simulation, bench, coverage and mutants among them). Slack and
-  electrical met every item (setup +36.5 ps at SS, hold +5.0 ps at FF, no
-  slew miss) and failed only on their pending rows, which described R28's
-  top and are removed. Levels stays open while the partition's run is.
-- **Own checks**: flat timing met in both modes at all three corners
-  (func setup +12.4 ps at SS, hold +3.2 ps at FF; in shift mode the 928
-  walk-register D pins are counted as known); the clock report met every
-  limit (SS insertion 460.9 ps, skew 82.1 ps, tap spread 0.3 ps); the
-  target checks met partition utilization (52.37%), hold buffers (3.35%
-  and 2.51% of cell area), SLVT (18.28% and 15.83%) and the plain channels
-  (11.88 um); the scan shift (20 chains) and reset simulations passed.
-- **After R32**: the ECO stage's setup repair now sizes and swaps
-  threshold voltage only, without gate clones or new buffers (commit
-  412256c), and buffers slow drivers and checks slews again after timing
-  repair (commit a3178d7). These are aimed at both remaining partition
-  misses; they have not yet run in a whole chain. The testbench's
-  walk_hazards run gained three phases for mutant survivors after R32,
-  whose sign-off runs used the bench before them. Trial R33 ran the first on R28's routed partition
-  (`runs/r33_partition_eco_without_clones.rst`): sign-off's slack,
-  electrical, routing and clocks checks on its final database met every
-  item (setup +5.9 ps at SS, hold +3.5 ps at FF, worst slew 0.3103 ns);
-  the other checks and the top were not run on it.
+- **Partition**: every item of every check met (setup +5.9 ps at SS, hold
+  +3.5 ps at FF, no slew miss; DRC, LVS, IR drop, equivalence, gate-level
+  simulation, bench, coverage and mutants among the 24 passed). The run
+  still ended in SIGNOFF FAIL, only because its slack and electrical
+  pending rows described R32 and had nothing left to hold.
+- **Top** (on R34's partition views): SIGNOFF OPEN with 27 passed (setup
+  +36.5 ps at SS, hold +5.0 ps at FF, IR drop 0.913%, DRC and LVS among
+  them); only levels was open, since the partition's run had failed.
+- **Own checks**: all passed. Flat timing met in both modes at all three
+  corners (func setup +7.1 ps at SS, hold +3.5 ps at FF), the clock report
+  met every limit (SS insertion 460.9 ps, skew 82.1 ps, tap spread 0.3 ps),
+  and so did the target checks, the scan shift through 20 chains and the
+  reset simulation.
+- **After R34**: the three stale pending rows were removed (commit
+  a6dcbf6) and both sign-off runs were started again in R34's clone on
+  that commit. Their outcome is not in this README unless the table of
+  runs lists it.
+- **Partition tree stage** (commit fbaa45b, after R34): the tree is built
+  without the builder's non-default rule, and a clock gate of at most 12
+  registers drives them through one buffer instead of three. On R28's
+  placement this routed clean in 27 minutes on 6 threads, against 3.2
+  hours on 12 (trial R36, `runs/r35_r36_partition_tree_trials.rst`). The
+  partition has not yet been taken from this tree to sign-off, so R34's
+  figures come from the tree stage before the change.
 
 **R28** is the latest `make signoff` from a clean clone (commit f6a638a,
 `runs/r28_clean_make_signoff.rst`): about 5.6 hours on this machine,
@@ -135,27 +126,27 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| fabric clock, setup | 1.176 ns, no negative slack after routing | partition -12.4 ps at SS (22 endpoints from `rst_n`; met at TT and FF); top +36.5 ps at SS; flat +12.4 ps at SS (met) | R32 sign-off runs and flat timing |
-| scan shift | 100 MHz | flat setup +1,436.9 ps at SS, hold +3.2 ps at FF (met); partition and top met in sign-off's shift mode | R32 flat timing and sign-off runs |
+| fabric clock, setup | 1.176 ns, no negative slack after routing | partition +5.9 ps at SS; top +36.5 ps at SS; flat +7.1 ps at SS (met) | R34 sign-off runs and flat timing |
+| scan shift | 100 MHz | flat setup +1,437.7 ps at SS, hold +3.5 ps at FF (met); partition and top met in sign-off's shift mode | R34 flat timing and sign-off runs |
 | uncertainty | 35 ps setup, 10 ps hold | in every mode's SDC | early sign-off, bd70902 |
 | request and response budgets | 470 ps outside | constrained at the mean clock arrival (rst_n from the ideal edge) | early sign-off, bd70902 |
 | AHB-Lite budget | 647 ps outside | constrained at the mean clock arrival | early sign-off, bd70902 |
 | partition budgets | 50% of the period outside | 588 ps in the partition's configuration | early sign-off, bd70902 |
-| insertion delay | at most 595 ps | 460.9 ps at SS, 358.7 at TT, 299.5 at FF (met) | clock report R32 |
-| skew | at most 100 ps | 82.1 ps at SS, 73.9 at TT, 69.1 at FF (met; 136.1 ps in R11) | clock report R32 |
-| tap spread | at most 20 ps | 0.3 ps at SS, 0.4 at TT and FF | clock report R32 |
-| hold | met at FF | partition +3.2 ps at FF (met in both modes at every corner); top +5.0 ps at FF (met); flat +3.2 ps at FF (met) | R32 sign-off runs and flat timing |
-| hold buffers | under 10% of cell area | 3.35% of the partition's cell area (4,132 buffers), 2.51% of the top's (1,224) | make check-targets, R32 |
-| SLVT share | at most 28% of cells | 18.28% of the partition's cells, 15.83% of the top's | make check-targets, R32 |
-| partition utilization | 52% | 52.37% of the core on the final database (met; 54.7% in R14) | make check-targets, R32 |
-| plain channels | at most 12 um | 11.88 um horizontal channel | make check-targets, R32 |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.165% with ideal supplies at its M5 pins; top 0.913% over its M9 pins | R32 whole sign-off runs |
+| insertion delay | at most 595 ps | 460.9 ps at SS, 358.7 at TT, 299.5 at FF (met) | clock report R34 |
+| skew | at most 100 ps | 82.1 ps at SS, 73.9 at TT, 69.1 at FF (met; 136.1 ps in R11) | clock report R34 |
+| tap spread | at most 20 ps | 0.3 ps at SS, 0.4 at TT and FF | clock report R34 |
+| hold | met at FF | partition +3.5 ps at FF (met in both modes at every corner); top +5.0 ps at FF (met); flat +3.5 ps at FF (met) | R34 sign-off runs and flat timing |
+| hold buffers | under 10% of cell area | 3.35% of the partition's cell area (4,132 buffers), 2.51% of the top's (1,224) | make check-targets, R34 |
+| SLVT share | at most 28% of cells | 18.27% of the partition's cells, 15.83% of the top's | make check-targets, R34 |
+| partition utilization | 52% | 52.37% of the core on the final database (met; 54.7% in R14) | make check-targets, R34 |
+| plain channels | at most 12 um | 11.88 um horizontal channel | make check-targets, R34 |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.165% with ideal supplies at its M5 pins; top 0.913% over its M9 pins | R34 whole sign-off runs |
 | two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, d997161 |
 | two requests per cycle, one hot word | 2.0 | 2.000 (hot_word_rate) | bench workload, d997161 |
 | uncontended acquire latency | at most 12 cycles | 11 | bench workload, d997161 |
 | rates at WINDOW_DEPTH 16 and 24 | 2.0 | 2.000 and 2.000 at both | make bench-depths, d997161 |
-| size | about 106,000 cells, 24 SRAMs | 278,785 placed cells (4 x 63,541 + 24,621, taps and fill aside), 24 SRAMs; sign-off's count over both levels 229,821 cells with buffers and ties aside (partition 52,441) | R32 whole sign-off runs |
-| die | square, from 52% partition utilization | 319.14 x 319.14 um (101,850 um2), partitions 131.760 x 153.360 um, with the repair allowance; routed in R28 and R32 | specification, section 7; R25, R28, R32 |
+| size | about 106,000 cells, 24 SRAMs | 278,769 placed cells (4 x 63,537 + 24,621, taps and fill aside), 24 SRAMs; sign-off's count over both levels 229,821 cells with buffers and ties aside (partition 52,441) | R34 whole sign-off runs |
+| die | square, from 52% partition utilization | 319.14 x 319.14 um (101,850 um2), partitions 131.760 x 153.360 um, with the repair allowance; routed in R28, R32 and R34 | specification, section 7; R25, R28, R32, R34 |
 
 ## Status
 
@@ -173,35 +164,16 @@ Closed:
 - The memory row's wall found and answered in the flow (R12): memory clock gates beside their pins, and repair at global routing on the router's parasitics, which took the partition from -259.6 ps to 0.0 ps there (R14) where R10's placement estimates had read -6.6 ps.
 - Top pins clear of the M6 straps (0 of 362 west pins within spacing of a strap, against 52 in R11's floorplan), the H-tree at triple width, port buffers and tie fanout repair; the top trial routed with no marker (R13).
 - Shift mode: the 232 endpoints per partition copy that flat timing reports unconstrained are the walk registers' D pins, fed only by the pool, whose clock test mode holds off; with `scan_en` at 1 they capture `SI`, which is timed (`doc/implementation.rst`, section 9); flat timing counts them as known only when they are its whole list (failure case `flat_shift_unclocked`).
-- The top meets setup, hold and every slew limit in sign-off with its ECO stage in the chain, and flat timing of both levels meets setup and hold in both modes at all three corners (R32).
+- Both levels meet setup, hold and every slew limit in their whole sign-off runs with the ECO stage in the chain, every other check of both runs passes, and flat timing of both levels meets setup and hold in both modes at all three corners (R34).
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Partition (R32 whole sign-off run, ECO stage in the chain): setup
-  -12.4 ps at SS on 22 endpoints from `rst_n`, through a buffer clone
-  that the ECO's setup repair made (217.7 ps once routed); 2 pins over
-  0.32 ns slew at SS, an OAI22x1 on a 58 um net and its load, which the
-  same repair upsized. Hold, clocks and every other check pass. The ECO
-  stage now repairs setup without clones or new buffers and buffers slow
-  drivers (commits 412256c and a3178d7); neither has run in a whole
-  chain. On R28's routed partition the first met setup (+5.9 ps), hold and every slew limit in sign-off's timing checks (trial R33), so the next whole run is expected to close both.
-- The top's whole run (R32) fails only on its stale slack and electrical
-  rows (removed since) and has levels open while the partition's run is
-  open; the next whole run should show it.
-- `make signoff`: R32 reused R28's build folder for the stages whose
-  inputs had not changed and took about 3 hours; from a clean clone the
-  chain now takes about 5.6 hours (R28) plus the partition's ECO (1.9
-  hours in R32), which is more than one session on this machine. The
-  partition's detailed route (3.2 hours in R28) and the ECO's route (1.8
-  hours) spend most of their time in one square of the waiter pool where
-  eight clock gates and their BUFx12 tree buffers stand packed with the
-  tree's double-spacing rule nets, each round there running on one
-  thread. A tree stage without the rule and with clock cells padded is
-  the next trial; it has not been routed.
+- SIGNOFF PASS has not been seen at either level. R34's runs failed (partition) and stayed open (top) only on pending rows that no longer had a miss under them; those rows are removed, and the runs on the new pending file had not ended when this README was written.
+- `make signoff` from a clean clone has not run since R28 (about 5.6 hours without the ECO stages, which took 1.9 hours more in R32). R34 reused R32's build folder and took under 3 hours. The partition's detailed route took 3.2 hours of that chain in R28; the tree stage of commit fbaa45b routed in 27 minutes in trial R36, but that tree has not gone through the ECO stage, sign-off or the top, so the next clean `make signoff` runs on it for the first time.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
 - Mutants: the top's mutants check catches 26 of 30 and the partition's 30 of 30 and 18 of 20 (phases (e) to (g) of walk_hazards were written for three partition survivors). The six left are written up in the verification notes, section 7: three that no input reaches (a statistics counter's bit 30, the partition initialiser's done flag at the top, a ready-entry clock gate enable) and three that change only the timing of walk steps, on which the interface specification sets no bound (two window acquire counters and the pool read pointer).
-- Size: the partition has 52,441 cells with buffers and ties aside and 63,541 placed (R32), 2.3 and 2.8 times its planned 23,000, at the smallest accepted window depth, and the die is 319.14 um (routed in R28 and R32) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
+- Size: the partition has 52,441 cells with buffers and ties aside and 63,537 placed (R34), 2.3 and 2.8 times its planned 23,000, at the smallest accepted window depth, and the die is 319.14 um (routed in R28, R32 and R34) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 
 ## Using the repository
