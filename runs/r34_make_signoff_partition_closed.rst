@@ -59,3 +59,16 @@ What it decided
   were started again in the same clone on that commit, which reruns no
   flow stage.
 * ``runs/signoff.csv`` holds this run's recorded figures.
+
+Second sign-off runs
+====================
+
+On commit a6dcbf6, in the same clone and on the same databases, ``make
+signoff THREADS=12`` rebuilt nothing and ran both sign-off runs and the own
+checks again from 14:10. The own checks passed as before. The partition's
+run ended in ``SIGNOFF PASS lock_partition: 26 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, goals, faults, record`` with the
+same figures (setup +5.9 ps, hold +3.5 ps). Lock is not applicable in the
+clone, which holds no lock folder beside it; ``signoff lock`` passes in the
+repository. The top's second run had not ended when this record was
+written.
