@@ -70,5 +70,6 @@ run ended in ``SIGNOFF PASS lock_partition: 26 passed; not applicable:
 lock, frozen, antenna, rebuilt, levels, goals, faults, record`` with the
 same figures (setup +5.9 ps, hold +3.5 ps). Lock is not applicable in the
 clone, which holds no lock folder beside it; ``signoff lock`` passes in the
-repository. The top's second run had not ended when this record was
-written.
+repository. The top's run ended in ``SIGNOFF PASS serchio_hn: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, faults, record``, with levels
+and DRC passed.

@@ -10,7 +10,7 @@ links. It is written in SystemVerilog and implemented in ASAP7 at 850 MHz as
 a top level, `serchio_hn`, with four copies of the hardened partition
 `lock_partition`.
 
-The design is **not signed off**: the partition's whole sign-off run passes (R34), the top's is open. The RTL is frozen at commit 7abdb24.
+Both levels' whole sign-off runs end in SIGNOFF PASS on the databases of run R34, with the own checks passing; a `make signoff` from a clean clone has not yet repeated it. The RTL is frozen at commit 7abdb24.
 
 ### Where the figures come from
 
@@ -38,8 +38,8 @@ everything after them ran again.
   a6dcbf6) and both sign-off runs were started again in R34's clone on
   that commit, on the same databases. The partition's whole run ended in
   **SIGNOFF PASS** (26 passed; lock is compared in the repository, where
-  `signoff lock` passes). The top's run had not ended when this README was
-  written.
+  `signoff lock` passes), and the top's in **SIGNOFF PASS** (28 passed,
+  levels among them). The own checks passed again.
 - **Partition tree stage** (commit fbaa45b, after R34): the tree is built
   without the builder's non-default rule, and a clock gate of at most 12
   registers drives them through one buffer instead of three. On R28's
@@ -170,7 +170,7 @@ Closed:
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- The top has not been seen in SIGNOFF PASS. R34's first runs failed (partition) and stayed open (top) only on pending rows that no longer had a miss under them; with those rows removed the partition's run passed, and the top's run had not ended when this README was written.
+- Both levels passed in sign-off runs on R34's databases, which a chain that reused R32's build folder made, not a `make signoff` from a clean clone. The pending rows that stay (size against the estimate, the wake walk rate) are plan figures, not sign-off misses.
 - `make signoff` from a clean clone has not run since R28 (about 5.6 hours without the ECO stages, which took 1.9 hours more in R32). R34 reused R32's build folder and took under 3 hours. The partition's detailed route took 3.2 hours of that chain in R28; the tree stage of commit fbaa45b routed in 27 minutes in trial R36, but that tree has not gone through the ECO stage, sign-off or the top, so the next clean `make signoff` runs on it for the first time.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
