@@ -170,8 +170,7 @@ Closed:
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Both levels passed in sign-off runs on R34's databases, which a chain that reused R32's build folder made, not a `make signoff` from a clean clone. The pending rows that stay (size against the estimate, the wake walk rate) are plan figures, not sign-off misses.
-- `make signoff` from a clean clone has not run since R28 (about 5.6 hours without the ECO stages, which took 1.9 hours more in R32). R34 reused R32's build folder and took under 3 hours. The partition's detailed route took 3.2 hours of that chain in R28; the tree stage of commit fbaa45b routed in 27 minutes in trial R36, but that tree has not gone through the ECO stage, sign-off or the top, so the next clean `make signoff` runs on it for the first time.
+- `make signoff` from a clean clone has not run since R28 (about 5.6 hours, without the ECO stages), so the passing runs of R34 rest on a chain that reused R32's build folder. The partition's detailed route took 3.2 hours of R28's chain; the tree stage of commit fbaa45b routed in 27 minutes in trial R36, but that tree has not gone through the ECO stage, sign-off or the top, and the next clean `make signoff` runs on it for the first time.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
 - Mutants: the top's mutants check catches 26 of 30 and the partition's 30 of 30 and 18 of 20 (phases (e) to (g) of walk_hazards were written for three partition survivors). The six left are written up in the verification notes, section 7: three that no input reaches (a statistics counter's bit 30, the partition initialiser's done flag at the top, a ready-entry clock gate enable) and three that change only the timing of walk steps, on which the interface specification sets no bound (two window acquire counters and the pool read pointer).
