@@ -73,11 +73,12 @@ The findings are listed below in three groups.
 |        | responses leave on route 0. A route write during   |          | a valid route is dropped, counted and flagged. AHB |                              |         |
 |        | initialization is cleared by the init engine.      |          | table accesses wait until initialization ends.     |                              |         |
 +--------+----------------------------------------------------+----------+----------------------------------------------------+------------------------------+---------+
-| B1     | The fake SRAM views charge clock power on every    | serious  | Each SRAM wrapper gates its macro clock with the   | ``signoff`` ir check at both | planned |
-|        | edge (fakeregfile_128x64: 2 pins x 2.69 pJ x 0.85  |          | access enable. IR limit shared 2.5% top and 0.5%   | levels, early grid-only IR   |         |
-|        | GHz + 0.13 mW = 4.7 mW), and sign-off adds the     |          | partition. Bumps on a 40 um grid per rail, each    | run recorded in runs/        |         |
-|        | specified macro power on top. The SRAMs use up a   |          | given as points along the M9 straps under its pad. |                              |         |
-|        | 2.0% top IR share before any logic.                |          |                                                    |                              |         |
+| B1     | The fake SRAM views charge clock power on every    | serious  | Each SRAM wrapper gates its macro clock with the   | ``signoff`` ir check at both | passed  |
+|        | edge (fakeregfile_128x64: 2 pins x 2.69 pJ x 0.85  |          | access enable. IR limit shared 2.5% top and 0.5%   | levels on the routed         |         |
+|        | GHz + 0.13 mW = 4.7 mW), and sign-off adds the     |          | partition. Bumps on a 40 um grid per rail, each    | databases (R34: top 0.913%,  |         |
+|        | specified macro power on top. The SRAMs use up a   |          | given as points along the M9 straps under its pad. | partition 0.165%). The early |         |
+|        | 2.0% top IR share before any logic.                |          |                                                    | grid-only run first planned  |         |
+|        |                                                    |          |                                                    | was not made.                |         |
 +--------+----------------------------------------------------+----------+----------------------------------------------------+------------------------------+---------+
 | B2     | An outline sized from the first synthesis misses   | serious  | Outline set from the scan-swapped netlist plus the | floorplan check script       | passed  |
 |        | 52%. About 4,000 flops per partition grow by 0.073 |          | hold allowance by the floorplan script: 129.17 x   | (utilization), in CI         |         |
@@ -85,10 +86,14 @@ The findings are listed below in three groups.
 |        | buffers on 362 SRAM inputs add about 106 um2,      |          | die 310.5 um (R04).                                |                              |         |
 |        | giving 56.6% on 84 x 104 um.                       |          |                                                    |                              |         |
 +--------+----------------------------------------------------+----------+----------------------------------------------------+------------------------------+---------+
-| B3     | Every fake macro has its signal pins on M4 along   | minor    | Lock banks in two facing pairs around channels of  | partition global and         | open    |
-|        | one side edge. In a plain row each pin edge faced  |          | at least 12 um, pool pins to the east, soft        | detailed route (R08, which   |         |
-|        | its neighbour, and 210 regfile pins with their     |          | blockages at the channel mouths.                   | stops at the fourth bank's   |         |
-|        | hold buffers need a channel of about 12 um.        |          |                                                    | pins), floorplan check       |         |
+| B3     | Every fake macro has its signal pins on M4 along   | minor    | Lock banks in two facing pairs around channels of  | floorplan check (facing      | passed  |
+|        | one side edge. In a plain row each pin edge faced  |          | at least 12 um, pool pins to the east, soft        | pairs, 12 um channels, soft  |         |
+|        | its neighbour, and 210 regfile pins with their     |          | blockages at the channel mouths. Memory pins on    | blockages, pin tracks), in   |         |
+|        | hold buffers need a channel of about 12 um.        |          | the routing tracks (R10).                          | CI; partition detailed route |         |
+|        |                                                    |          |                                                    | (R08 stopped at the fourth   |         |
+|        |                                                    |          |                                                    | bank's pins; R28, R32 and    |         |
+|        |                                                    |          |                                                    | R34 routed, and sign-off's   |         |
+|        |                                                    |          |                                                    | DRC passed in R34)           |         |
 +--------+----------------------------------------------------+----------+----------------------------------------------------+------------------------------+---------+
 | G2     | One port sends READ_ACQUIRE and the other          | minor    | None. The rate requirement covers reader acquires  | workload (mix figure)        | passed  |
 |        | READ_RELEASE to one word every cycle. Releases are |          | and fetch-and-adds, and merging releases out of    |                              |         |
@@ -96,9 +101,12 @@ The findings are listed below in three groups.
 |        |                                                    |          | requester. The mix rate of 1 per cycle is stated   |                              |         |
 |        |                                                    |          | in the specification, section 4.2.                 |                              |         |
 +--------+----------------------------------------------------+----------+----------------------------------------------------+------------------------------+---------+
-| G4     | The route tables planned for the south half of the | minor    | Route-table copies at the north and south ends of  | floorplan check script       | partial |
-|        | vertical arm overlapped the south partitions' port |          | the arm. The middle 112 um is kept for the         | (keep-outs)                  |         |
-|        | window within 50 um of the centre.                 |          | crossbars and the partitions' ports.               |                              |         |
+| G4     | The route tables planned for the south half of the | minor    | Route-table copies at the north and south ends of  | ``make check-targets``       | partial |
+|        | vertical arm overlapped the south partitions' port |          | the arm. The middle 112 um is kept for the         | (port_window: no top memory  |         |
+|        | window within 50 um of the centre.                 |          | crossbars and the partitions' ports.               | in the band of the port      |         |
+|        |                                                    |          |                                                    | windows), seen to fail in    |         |
+|        |                                                    |          |                                                    | ``make targets-fails``; top  |         |
+|        |                                                    |          |                                                    | routed (R28, R32, R34)       |         |
 +--------+----------------------------------------------------+----------+----------------------------------------------------+------------------------------+---------+
 | **Second reading of the plan**                                                                                                                                       |
 +--------+----------------------------------------------------+----------+----------------------------------------------------+------------------------------+---------+

@@ -712,7 +712,9 @@ Target              Script                           What it holds              
 ``check-targets``   ``scripts/check_targets.tcl``    hold buffers under 10% of cell area, SLVT    ``targets-fails``
                                                      at most 28% of cells, partition utilization
                                                      52% within 1 point, plain channels at most
-                                                     12 um
+                                                     12 um, no top memory in the band of the
+                                                     partitions' port windows (50 um from their
+                                                     inner corners)
 =================== ================================ ============================================ ======================
 
 In shift mode the flat session reports 232 unconstrained endpoints in each

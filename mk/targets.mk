@@ -156,6 +156,8 @@ FAIL_UNCLOCKED = $(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=slow FLAT_OUT=$(FAILS_D
                  FLAT_EXTRA_SDC=tests/cases/flat_shift_unclocked.sdc $(FLAT_RUN)
 FAIL_FILLED    = BLOCK=lock_partition CHECK_DB=$(FAILS_DIR)/overfilled_partition.odb $(TARGETS_RUN)
 FAIL_CHANNEL   = BLOCK=serchio_hn CHECK_DB=$(FAILS_DIR)/wide_channel.odb $(TARGETS_RUN)
+FAIL_WINDOW    = BLOCK=serchio_hn CHECK_DB=$(FAILS_DIR)/table_in_port_window.odb $(TARGETS_RUN)
+FAIL_NARROW    = BLOCK=serchio_hn CHECK_DB=$(TARGETS_TOP_DB) PORT_WINDOW=40 $(TARGETS_RUN)
 FAIL_LOOSE     = BLOCK=serchio_hn CHECK_DB=$(TARGETS_TOP_DB) SLVT_LIMIT=40 $(TARGETS_RUN)
 
 targets-fails: $(FLAT_INPUTS)
@@ -194,4 +196,9 @@ targets-fails: $(FLAT_INPUTS)
 	  || (tail -20 $(FAILS_DIR)/wide_channel_case.log; exit 1)
 	$(call expect_failure,targets_wide_channel,$(FAIL_CHANNEL),MISS channel)
 	$(call expect_failure,targets_relaxed,$(FAIL_LOOSE),would relax)
+	@CASE_IN=$(TARGETS_TOP_DB) CASE_OUT=$(FAILS_DIR)/table_in_port_window.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/table_in_port_window.tcl > $(FAILS_DIR)/table_in_port_window_case.log 2>&1 \
+	  || (tail -20 $(FAILS_DIR)/table_in_port_window_case.log; exit 1)
+	$(call expect_failure,targets_port_window,$(FAIL_WINDOW),MISS port_window)
+	$(call expect_failure,targets_narrow_window,$(FAIL_NARROW),would relax)
 	@echo "targets-fails: every check rejected its bad input"

@@ -1,6 +1,6 @@
 # ============================================================================
 # check_targets.tcl
-# Hold buffer, SLVT, utilization and channel targets
+# Hold buffer, SLVT, utilization, channel and port window targets
 # ============================================================================
 
 # The targets are typed here, apart from the flow's settings. A limit from
@@ -22,6 +22,15 @@ set slvt_limit       [target_limit SLVT_LIMIT       28.0]
 set utilization_goal 52.0
 set utilization_band [target_limit UTILIZATION_BAND  1.0]
 set channel_limit    [target_limit CHANNEL_LIMIT    12.0]
+
+# The port window is a keep-out, so a given value may only widen it.
+set port_window 50.0
+if {[info exists ::env(PORT_WINDOW)] && $::env(PORT_WINDOW) ne ""} {
+  if {![string is double -strict $::env(PORT_WINDOW)] || $::env(PORT_WINDOW) < $port_window} {
+    error "check_targets: PORT_WINDOW = $::env(PORT_WINDOW) would relax the keep-out of $port_window"
+  }
+  set port_window $::env(PORT_WINDOW)
+}
 
 set block $::env(BLOCK)
 source flow/$block/setup.tcl
@@ -171,6 +180,41 @@ if {$block eq "serchio_hn"} {
   }
   if {$channels == 0} {
     result 0 channel "no two copies stand one above the other"
+  }
+
+  # The partitions' port windows reach 50 um from their inner corners
+  # (specification, section 7.2). The band between 50 um below the southern
+  # copies' inner edge and 50 um above the northern copies' inner edge is
+  # kept for the crossbars and the ports, so no top memory may reach into it.
+  set south_edge {}
+  set north_edge {}
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$box yMax] < [[$db_block getDieArea] dy] / 2} {
+      lappend south_edge [$box yMax]
+    } else {
+      lappend north_edge [$box yMin]
+    }
+  }
+  if {[llength $south_edge] != 2 || [llength $north_edge] != 2} {
+    error "check_targets: expected two southern and two northern copies"
+  }
+  set window_low  [expr {[tcl::mathfunc::min {*}$south_edge] - round($port_window * $dbu)}]
+  set window_high [expr {[tcl::mathfunc::max {*}$north_edge] + round($port_window * $dbu)}]
+  set memories 0
+  foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $partition_masters} continue
+    incr memories
+    set box [$inst getBBox]
+    set inside [expr {min([$box yMax], $window_high) - max([$box yMin], $window_low)}]
+    result [expr {$inside <= 0}] port_window \
+      [format "%s: y %.3f to %.3f um, %s the port band %.3f to %.3f um" [$inst getName] \
+        [um [$box yMin]] [um [$box yMax]] [expr {$inside <= 0 ? "clear of" : "inside"}] \
+        [um $window_low] [um $window_high]]
+  }
+  if {$memories == 0} {
+    result 0 port_window "no top memory found"
   }
 }
 
