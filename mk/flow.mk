@@ -21,7 +21,7 @@ SYNTH_LIB     := flow/lib/synth.tcl flow/lib/platform.tcl flow/lib/abc_speed.scr
 LAYOUT_LIB    := flow/lib/openroad.tcl flow/lib/platform.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl
 
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition eco-partition final-partition \
-        abstract-partition cts-top route-top eco-top final-top views \
+        abstract-partition cts-top route-top eco-top final-top views touchup-partition touchup-top \
         synth-top floorplan-top place-top check-floorplan check-floorplan-fails clock-leaf-slew ci-flow FORCE
 
 synth-partition:     $(PARTITION)/1_synth.v
@@ -30,6 +30,7 @@ place-partition:     $(PARTITION)/3_place.odb
 cts-partition:       $(PARTITION)/4_cts.odb
 route-partition:     $(PARTITION)/5_2_route.odb
 eco-partition:       $(PARTITION)/5_3_eco.odb
+touchup-partition:   $(PARTITION)/5_4_touchup.odb
 final-partition:     $(PARTITION)/6_final.gds
 abstract-partition:  $(PARTITION)/lock_partition.lef
 synth-top:           $(TOP)/1_synth.v
@@ -38,6 +39,7 @@ place-top:           $(TOP)/3_place.odb
 cts-top:             $(TOP)/4_cts.odb
 route-top:           $(TOP)/5_2_route.odb
 eco-top:             $(TOP)/5_3_eco.odb
+touchup-top:         $(TOP)/5_4_touchup.odb
 final-top:           $(TOP)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -180,13 +182,17 @@ MACRO_LEFS      := $(foreach master,fakeregfile_128x64 fakeram7_256x32 fakeram_2
 
 # $(1) build folder, $(2) block, $(3) hardened blocks' LEFs, $(4) their GDS,
 # $(5) the stage that the final stage reads: 5_2_route (detailed route) or
-# 5_3_eco (the ECO on it), for each level on its own.
+# 5_3_eco (the ECO on it) or 5_4_touchup (the ECO's touch-up round), for
+# each level on its own.
 # The top's ECO met setup, hold and every slew in sign-off's checks on
 # R28's routed top (run R30). The partition's took setup from -27.1 to
 # -12.4 ps and hold from -4.8 to +3.2 ps in R32, and without gate clones
 # it met setup, hold and slew in sign-off's checks on R28's partition (R33).
-PARTITION_FINAL_SOURCE ?= 5_3_eco
-TOP_FINAL_SOURCE       ?= 5_3_eco
+# The touch-up round 5_4_touchup mends what the ECO's own routing still
+# misses on a fresh extraction, and copies its input where nothing is
+# missed; the top's first round left one slew pin in run R37.
+PARTITION_FINAL_SOURCE ?= 5_4_touchup
+TOP_FINAL_SOURCE       ?= 5_4_touchup
 
 define route_stages
 $(1)/5_1_grt.stamp: $(1)/4_cts.odb $(LAYOUT_LIB) constraints/$(2).flow.sdc flow/$(2)/setup.tcl \
@@ -208,6 +214,13 @@ $(1)/5_3_eco.stamp: $(1)/5_2_route.odb $(LAYOUT_LIB) constraints/$(2).flow.sdc f
 
 $(1)/5_3_eco.odb: $(1)/5_3_eco.stamp
 	$$(call run_step,$(2),BLOCK=$(2) $$(OPENROAD_RUN) flow/lib/eco.tcl)
+
+$(1)/5_4_touchup.stamp: $(1)/5_3_eco.odb $(LAYOUT_LIB) constraints/$(2).flow.sdc flow/$(2)/setup.tcl \
+    flow/lib/eco.tcl flow/lib/eco_clock.tcl FORCE
+	$$(stamp)
+
+$(1)/5_4_touchup.odb: $(1)/5_4_touchup.stamp
+	$$(call run_step,$(2),ECO_ROUND=2 BLOCK=$(2) $$(OPENROAD_RUN) flow/lib/eco.tcl)
 
 $(1)/6_final.stamp: $(1)/$(5).odb $(LAYOUT_LIB) constraints/$(2).flow.sdc flow/$(2)/setup.tcl \
     flow/lib/final.tcl FORCE

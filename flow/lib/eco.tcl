@@ -14,6 +14,17 @@
 #   extract   extracts a routed database into a SPEF
 #   route     detailed routing of 5_3_eco_grt.odb into 5_3_eco.odb
 #
+# ECO_ROUND picks the round. Round 1 (stage 5_3_eco) repairs the routed
+# database 5_2_route.odb with the margins below. Round 2 (stage
+# 5_4_touchup) reads 5_3_eco.odb and mends only what is still missed on
+# its own extraction: pins over their slew limit, and setup or hold below
+# zero, with no margin and without repair_design, whose wire estimates
+# would change nets that meet their limits. A round that finds nothing to
+# mend copies its input. In run R37 the top's first round left one pin
+# over the slew limit on its new routing (wire3122/A, 0.3326 ns at SS in
+# sign-off's electrical check): a BUFx2 that repair_design had put on an
+# unrouted net, whose routed wire it drove to a BUFx16f's input.
+#
 # Extraction orders every wire of the database again and drops the
 # router's patch shapes on the way (39,179 of them at the top of run R11),
 # so routing that it has read is no longer clean. Every database is
@@ -23,6 +34,12 @@
 source flow/lib/openroad.tcl
 
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+switch -- $eco_round {
+  1       { set eco_input 5_2_route; set eco_stage 5_3_eco }
+  2       { set eco_input 5_3_eco;   set eco_stage 5_4_touchup }
+  default { error "eco: unknown ECO_ROUND $eco_round" }
+}
 
 # ----------------------------------------------------------------------------
 # Extraction session
@@ -53,10 +70,10 @@ if {$step eq "extract"} {
 if {$step eq "route"} {
   flow_read_lefs
   flow_read_liberty
-  read_db $out_dir/5_3_eco_grt.odb
+  read_db $out_dir/${eco_stage}_grt.odb
   flow_set_rc
   set start [clock seconds]
-  detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1 -single_step_dr
+  detailed_route -output_drc $out_dir/${eco_stage}_drc.rpt -verbose 1 -single_step_dr
   drt::step_dr 7 0 3 8 0 8 0.95 3 true
   set round 0
   puts "eco: route round $round, [detailed_route_num_drvs] marker(s)"
@@ -76,7 +93,7 @@ if {$step eq "route"} {
   set markers [detailed_route_num_drvs]
   puts "eco: $markers DRC marker(s) left"
   flow_check_macros
-  write_db $out_dir/5_3_eco.odb
+  write_db $out_dir/$eco_stage.odb
   exit
 }
 
@@ -109,8 +126,8 @@ if {[info exists abstract_liberty(slow)]} {
 # buffers (+1.4% of cell area) and 4,003 nets to route again, against 358
 # buffers at 5 ps, so the hold margin stays at 5 ps now that the stage
 # leaves the clock nets alone (run R19).
-set eco_setup_margin 15
-set eco_hold_margin  5
+set eco_setup_margin [expr {$eco_round == 1 ? 15 : 0}]
+set eco_hold_margin  [expr {$eco_round == 1 ? 5 : 0}]
 # Sign-off's limit on register clock-pin slew at the typical corner
 # (ASAP7), in ps as the timer reports it
 set eco_clock_slew_limit 60.0
@@ -120,13 +137,13 @@ set eco_clock_slew_limit 60.0
 # detailed route, since the repair before it repeats exactly at a fixed
 # thread count and takes about 25 minutes on the partition.
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"}]
-if {$resume && ![file exists $out_dir/5_3_eco_grt.odb]} {
-  error "eco: ECO_RESUME=1 without $out_dir/5_3_eco_grt.odb"
+if {$resume && ![file exists $out_dir/${eco_stage}_grt.odb]} {
+  error "eco: ECO_RESUME=1 without $out_dir/${eco_stage}_grt.odb"
 }
 
 flow_read_lefs
 flow_read_liberty $eco_corners
-read_db [expr {$resume ? "$out_dir/5_3_eco_grt.odb" : "$out_dir/5_2_route.odb"}]
+read_db [expr {$resume ? "$out_dir/${eco_stage}_grt.odb" : "$out_dir/$eco_input.odb"}]
 flow_set_rc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -214,8 +231,8 @@ proc eco_clock_slew_report {stage} {
 # Cell pins over their slew limit, from the timer's report, as a dict
 # from each pin's net to its pins, the driver's among them if it is over
 proc eco_slew_violators {} {
-  global out_dir
-  set report $out_dir/5_3_eco_slew.rpt
+  global out_dir eco_stage
+  set report $out_dir/${eco_stage}_slew.rpt
   sta::redirect_file_begin $report
   report_check_types -max_slew -violators -digits 2
   sta::redirect_file_end
@@ -300,9 +317,9 @@ proc eco_buffer_slow_nets {} {
 
 if {!$resume} {
 
-set spef_before $out_dir/5_3_eco_before.spef
-if {[eco_session extract $out_dir/5_3_eco_extract.log ECO_DB=$out_dir/5_2_route.odb ECO_SPEF=$spef_before]} {
-  error "eco: extraction failed, see $out_dir/5_3_eco_extract.log"
+set spef_before $out_dir/${eco_stage}_before.spef
+if {[eco_session extract $out_dir/${eco_stage}_extract.log ECO_DB=$out_dir/$eco_input.odb ECO_SPEF=$spef_before]} {
+  error "eco: extraction failed, see $out_dir/${eco_stage}_extract.log"
 }
 eco_read_spef $spef_before
 eco_report_slack before
@@ -344,8 +361,10 @@ eco_clock_slew_report before
 set split [eco_split_clock_nets [eco_slow_clock_pins [expr {$eco_clock_slew_limit - 5.0}]]]
 puts "eco: $split leaf clock net(s) split"
 puts "eco: before [sta::max_slew_violation_count] pin(s) over their slew limit"
-repair_design
-puts "eco: after repair_design [sta::max_slew_violation_count] pin(s) over their slew limit"
+if {$eco_round == 1} {
+  repair_design
+  puts "eco: after repair_design [sta::max_slew_violation_count] pin(s) over their slew limit"
+}
 eco_buffer_slow_nets
 puts "eco: after buffering slow nets [sta::max_slew_violation_count] pin(s) over their slew limit"
 # Pin swaps are left out: each sends the two nets of the swapped pins to
@@ -356,9 +375,13 @@ puts "eco: after buffering slow nets [sta::max_slew_violation_count] pin(s) over
 # driver, read 217.7 ps once routed, so setup went from +15.9 ps in the
 # stage's estimate to -23.4 ps at SS on the new routing. Setup is repaired
 # by sizing and threshold-voltage swaps alone.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering
-repair_timing -hold -hold_margin $eco_hold_margin
+if {$eco_round == 1 || [sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering
+}
+if {$eco_round == 1 || [sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 eco_buffer_slow_nets
 puts "eco: after timing repair [sta::max_slew_violation_count] pin(s) over their slew limit"
 
@@ -437,8 +460,21 @@ foreach inst [$block getInsts] {
 set touched [lsort -unique $touched]
 puts "eco: $changed new or changed cell(s), $moved moved without a new master, $swapped threshold-voltage swap(s),\
   [llength $touched] net(s) touched"
+
+# A round that changed nothing copies its input and reports on the input's
+# extraction.
+if {$changed == 0} {
+  file copy -force $out_dir/$eco_input.odb $out_dir/$eco_stage.odb
+  file copy -force $spef_before $out_dir/${eco_stage}_after.spef
+  puts "eco: nothing to mend, $eco_input.odb copied to $eco_stage.odb"
+  eco_report_slack after
+  puts "eco: after [sta::max_slew_violation_count] pin(s) over their slew limit"
+  eco_clock_slew_report after
+  flow_report_stage $eco_stage
+  exit
+}
 } else {
-  puts "eco: resumed at the detailed route of [file tail $out_dir]/5_3_eco_grt.odb"
+  puts "eco: resumed at the detailed route of [file tail $out_dir]/${eco_stage}_grt.odb"
 }
 
 # ----------------------------------------------------------------------------
@@ -448,11 +484,11 @@ puts "eco: $changed new or changed cell(s), $moved moved without a new master, $
 # A plain global route on routed nets routes only those without wires and
 # keeps the guides of the rest.
 proc eco_global_route {nets} {
-  global out_dir block
+  global out_dir block eco_stage
   foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  set report $out_dir/5_3_eco_congestion.rpt
+  set report $out_dir/${eco_stage}_congestion.rpt
   file delete $report
   global_route -allow_congestion -congestion_report_file $report
   puts "eco: [flow_drc_markers $report] overflowing cell(s) after global routing"
@@ -461,7 +497,7 @@ proc eco_global_route {nets} {
     if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} { incr unrouted }
   }
   puts "eco: $unrouted net(s) without wires go to the detailed router"
-  write_db $out_dir/5_3_eco_grt.odb
+  write_db $out_dir/${eco_stage}_grt.odb
 }
 
 # The nets of the pins that the detailed router found without access
@@ -484,10 +520,10 @@ proc eco_inaccessible_nets {log} {
 
 if {!$resume} { eco_global_route $touched }
 set attempt 1
-set log_stem [expr {$resume ? "5_3_eco_resume" : "5_3_eco_route"}]
+set log_stem [expr {$resume ? "${eco_stage}_resume" : "${eco_stage}_route"}]
 while 1 {
   set log $out_dir/$log_stem$attempt.log
-  file delete $out_dir/5_3_eco.odb
+  file delete $out_dir/$eco_stage.odb
   if {![eco_session route $log]} break
   set nets [eco_inaccessible_nets $log]
   if {[llength $nets] == 0 || $attempt == 3} {
@@ -502,12 +538,12 @@ while 1 {
 # Timing on the new routing
 # ----------------------------------------------------------------------------
 
-set spef_after $out_dir/5_3_eco_after.spef
-if {[eco_session extract $out_dir/5_3_eco_extract_after.log ECO_DB=$out_dir/5_3_eco.odb ECO_SPEF=$spef_after]} {
-  error "eco: extraction of the new routing failed, see $out_dir/5_3_eco_extract_after.log"
+set spef_after $out_dir/${eco_stage}_after.spef
+if {[eco_session extract $out_dir/${eco_stage}_extract_after.log ECO_DB=$out_dir/$eco_stage.odb ECO_SPEF=$spef_after]} {
+  error "eco: extraction of the new routing failed, see $out_dir/${eco_stage}_extract_after.log"
 }
 eco_read_spef $spef_after
 eco_report_slack after
 puts "eco: after [sta::max_slew_violation_count] pin(s) over their slew limit"
 eco_clock_slew_report after
-flow_report_stage 5_3_eco
+flow_report_stage $eco_stage
