@@ -510,8 +510,8 @@ for this: an ``ICGx1`` driving 12 registers reached 218 ps of slew. On R28's
 placement the routed result was clean after 8 rounds in 27 minutes on 6
 threads, with the earliest clock pin (now a ready entry register, where
 it was a memory) 9 ps earlier than before and setup +0.4 ps at global
-routing (trial R36). That tree has not yet been
-taken through the ECO stage and sign-off.
+routing (trial R36). From a clean clone (R37) the same tree routed
+clean in 17 minutes on 12 threads, and the partition was signed off on it.
 
 7.2 Top clock tree
 ------------------
@@ -564,9 +564,14 @@ ECO             ``flow/lib/eco.tcl``           ``5_3_eco.odb``   extraction, set
                                                                  extracted parasitics, new and resized
                                                                  cells placed, their nets rerouted
                                                                  (below)
+ECO touch-up    ``flow/lib/eco.tcl``           ``5_4_touchup``   the ECO's second round
+                (``ECO_ROUND=2``)              ``.odb``          (``ECO_ROUND=2``): only what a fresh
+                                                                 extraction of ``5_3_eco.odb`` still
+                                                                 misses, without margins; a copy of
+                                                                 its input where nothing is missed
 final           ``flow/lib/final.tcl``         ``6_final.*``     fill and decap of every threshold
                                                                  voltage, DEF, netlist, SPEF, final
-                                                                 reports, read from ``5_3_eco``
+                                                                 reports, read from ``5_4_touchup``
 GDS             ``klayout`` in ``mk/flow.mk``  ``6_final.gds``   the DEF streamed with the cells' GDS
 =============== ============================== ================= ========================================
 
@@ -582,7 +587,7 @@ extraction found -629.2 ps. In run R06 the partition's incremental reroute
 after such a repair did not end within 45 minutes, with the banks' memory
 nets still around the memory row; with any overflow left the stage
 repairs nothing, since the router's parasitics are then not available.
-The final stage of both levels reads the ECO stage's database
+The final stage of both levels reads the ECO touch-up stage's database
 (``TOP_FINAL_SOURCE`` and ``PARTITION_FINAL_SOURCE`` in ``mk/flow.mk``). Its first trial took every net again over the wires still
 in the database (run R10). Two causes were found on the top of run R11:
 extraction re-encodes every wire of the database it reads and drops the
@@ -649,7 +654,21 @@ went from -27.1 to -12.4 ps at SS and hold from -4.8 to +3.2 ps at FF,
 with 2 slew pins left. Both misses came from setup repair: a gate clone on
 the ``rst_n`` tree that read 217.7 ps once routed, and an upsized load at
 the far end of a 58 um net. Setup is now repaired by sizing and
-threshold-voltage swaps alone, without clones or new buffers. The partition's timing views are
+threshold-voltage swaps alone, without clones or new buffers.
+
+The ECO's own routing can still leave a miss, since the nets that it
+changes are judged on estimates until they are routed. In R37 the top's
+ECO ended with one pin over the slew limit (``wire3122/A``, 0.3326 ns at
+SS): ``repair_design`` had put a ``BUFx2`` on an unrouted net in front of a
+``BUFx16f``, and once routed its wire made the slew. A second round of the
+same script (``ECO_ROUND=2``, stage ``5_4_touchup``) therefore extracts
+the ECO's database afresh and mends only what is still missed there:
+slow nets by the buffering above, and setup or hold only where slack is
+below zero, without margins and without ``repair_design``, whose wire
+estimates would change nets that meet their limits. Where nothing is
+missed it copies its input, as it did for the partition in R37.
+
+The partition's timing views are
 written from its final database and SPEF, one session per corner (slow, typical, fast), without port drivers
 and without derates, since the top applies both to the whole path.
 

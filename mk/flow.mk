@@ -219,8 +219,11 @@ $(1)/5_4_touchup.stamp: $(1)/5_3_eco.odb $(LAYOUT_LIB) constraints/$(2).flow.sdc
     flow/lib/eco.tcl flow/lib/eco_clock.tcl FORCE
 	$$(stamp)
 
+# A round with nothing to mend copies its input, date included, so the
+# output is dated anew.
 $(1)/5_4_touchup.odb: $(1)/5_4_touchup.stamp
 	$$(call run_step,$(2),ECO_ROUND=2 BLOCK=$(2) $$(OPENROAD_RUN) flow/lib/eco.tcl)
+	@touch $$@
 
 $(1)/6_final.stamp: $(1)/$(5).odb $(LAYOUT_LIB) constraints/$(2).flow.sdc flow/$(2)/setup.tcl \
     flow/lib/final.tcl FORCE
