@@ -55,6 +55,8 @@ R34   lock_partition final (GDS)      8      +5.9       0            +3.5    16 
 R34   serchio_hn     final (GDS)      8      +36.5      0            +5.0    0          0      3,580        r34_make_signoff_partition_closed.rst
 R35   lock_partition global route     8      0.0        0            --      --         --     9,050        r35_r36_partition_tree_trials.rst
 R36   lock_partition detailed route   8      +0.4       0            --      --         0      9,029        r35_r36_partition_tree_trials.rst
+R37   lock_partition final (GDS)      8      +6.2       0            +4.7    0          0      8,972        r37_clean_make_signoff.rst
+R37   serchio_hn     final (GDS)      8      +32.7      0            +5.0    0          0      3,566        r37_clean_make_signoff.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -91,4 +93,6 @@ runs (setup at SS, hold at FF); the partition's overflow is its ECO's
 global route of the changed nets. R33's come from sign-off's slack check on its final
 database (setup at SS, hold at FF). R34's come from both levels' whole sign-off
 runs, as R32's. R35's and R36's slacks and areas come from the global
-route stage's own report, and R36's DRC count from its detailed router.
+route stage's own report, and R36's DRC count from its detailed router. R37's come
+from both levels' whole sign-off runs of its second pass (setup at SS, hold at
+FF); its overflows are the ECO's global route of the changed nets.

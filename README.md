@@ -10,45 +10,43 @@ links. It is written in SystemVerilog and implemented in ASAP7 at 850 MHz as
 a top level, `serchio_hn`, with four copies of the hardened partition
 `lock_partition`.
 
-Both levels' whole sign-off runs end in SIGNOFF PASS on the databases of run R34, with the own checks passing; a `make signoff` from a clean clone has not yet repeated it. The RTL is frozen at commit 7abdb24.
+Both levels' whole sign-off runs end in SIGNOFF PASS from a clean clone (run R37, commit 517edfe), with the own checks passing. The RTL is frozen at commit 7abdb24.
 
 ### Where the figures come from
 
-**R34** is the latest `make signoff THREADS=12`
-(`runs/r34_make_signoff_partition_closed.rst`). It ran in a clone of
-commit e822d40 whose build folder was a copy of R32's, so the stages whose
-inputs were unchanged in content were reused: the partition through its
-detailed route and the top through its routing. Both levels' ECO stages and
-everything after them ran again.
+**R37** is the latest `make signoff THREADS=12`, run in a fresh clone
+with an empty build folder (`runs/r37_clean_make_signoff.rst`). Its first
+pass, on commit daba52a, took 2.9 hours (R28: 5.6): the partition's new
+tree stage routed clean in 17 minutes and its ECO took 15. The partition
+ended in SIGNOFF PASS; the top in SIGNOFF FAIL on one pin over the slew
+limit (`wire3122/A`, 0.3326 ns at SS), which the top's ECO had left on its
+own new routing. Commit 517edfe adds the ECO's touch-up round (stage
+`5_4_touchup`), and a second pass of the same target in the same clone
+(92 minutes, both ECO stages and all after them rerun) ended with:
 
-- **Partition**: every item of every check met (setup +5.9 ps at SS, hold
-  +3.5 ps at FF, no slew miss; DRC, LVS, IR drop, equivalence, gate-level
-  simulation, bench, coverage and mutants among the 24 passed). The run
-  still ended in SIGNOFF FAIL, only because its slack and electrical
-  pending rows described R32 and had nothing left to hold.
-- **Top** (on R34's partition views): SIGNOFF OPEN with 27 passed (setup
-  +36.5 ps at SS, hold +5.0 ps at FF, IR drop 0.913%, DRC and LVS among
-  them); only levels was open, since the partition's run had failed.
+- **Partition**: SIGNOFF PASS, 26 passed (setup +6.2 ps at SS, hold
+  +4.7 ps at FF, no slew miss; DRC, LVS, IR drop 0.170%, equivalence,
+  gate-level simulation, bench, coverage and mutants among them). Its
+  touch-up round found nothing to mend and copied its input.
+- **Top** (on the partition's views): SIGNOFF PASS, 28 passed (setup
+  +32.7 ps at SS, hold +5.0 ps at FF, no slew miss, IR drop 0.914%,
+  levels, DRC and LVS among them). Its touch-up round buffered the one
+  slow net.
 - **Own checks**: all passed. Flat timing met in both modes at all three
-  corners (func setup +7.1 ps at SS, hold +3.5 ps at FF), the clock report
-  met every limit (SS insertion 460.9 ps, skew 82.1 ps, tap spread 0.3 ps),
+  corners (func setup +6.2 ps at SS, hold +4.7 ps at FF), the clock report
+  met every limit (SS insertion 471.4 ps, skew 85.1 ps, tap spread 1.8 ps),
   and so did the target checks, the scan shift through 20 chains and the
   reset simulation.
-- **After R34**: the three stale pending rows were removed (commit
-  a6dcbf6) and both sign-off runs were started again in R34's clone on
-  that commit, on the same databases. The partition's whole run ended in
-  **SIGNOFF PASS** (26 passed; lock is compared in the repository, where
-  `signoff lock` passes), and the top's in **SIGNOFF PASS** (28 passed,
-  levels among them). The own checks passed again.
-- **Partition tree stage** (commit fbaa45b, after R34): the tree is built
-  without the builder's non-default rule, and a clock gate of at most 12
-  registers drives them through one buffer instead of three. On R28's
-  placement this routed clean in 27 minutes on 6 threads, against 3.2
-  hours on 12 (trial R36, `runs/r35_r36_partition_tree_trials.rst`). The
-  partition has not yet been taken from this tree to sign-off, so R34's
-  figures come from the tree stage before the change.
 
-**R28** is the latest `make signoff` from a clean clone (commit f6a638a,
+Lock is not applicable in a clone, which holds no lock folder beside it;
+`signoff lock` passes in the repository. Commit 0452a40, after R37, only
+dates the touch-up round's copy anew, so that make does not run it twice.
+
+**R34** (`runs/r34_make_signoff_partition_closed.rst`) was the first
+`make signoff` with both levels signed off, on a build folder reused from
+R32 and the partition tree stage before commit fbaa45b.
+
+**R28** was the previous `make signoff` from a clean clone (commit f6a638a,
 `runs/r28_clean_make_signoff.rst`): about 5.6 hours on this machine,
 without the partition's ECO. Its partition ended in SIGNOFF FAIL (23
 passed; setup -27.1 ps, hold -4.8 ps, 61 slew pins), its top in SIGNOFF
@@ -128,27 +126,27 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| fabric clock, setup | 1.176 ns, no negative slack after routing | partition +5.9 ps at SS; top +36.5 ps at SS; flat +7.1 ps at SS (met) | R34 sign-off runs and flat timing |
-| scan shift | 100 MHz | flat setup +1,437.7 ps at SS, hold +3.5 ps at FF (met); partition and top met in sign-off's shift mode | R34 flat timing and sign-off runs |
+| fabric clock, setup | 1.176 ns, no negative slack after routing | partition +6.2 ps at SS; top +32.7 ps at SS; flat +6.2 ps at SS (met) | R37 sign-off runs and flat timing |
+| scan shift | 100 MHz | flat setup +1,427.1 ps at SS, hold +4.7 ps at FF (met); partition and top met in sign-off's shift mode | R37 flat timing and sign-off runs |
 | uncertainty | 35 ps setup, 10 ps hold | in every mode's SDC | early sign-off, bd70902 |
 | request and response budgets | 470 ps outside | constrained at the mean clock arrival (rst_n from the ideal edge) | early sign-off, bd70902 |
 | AHB-Lite budget | 647 ps outside | constrained at the mean clock arrival | early sign-off, bd70902 |
 | partition budgets | 50% of the period outside | 588 ps in the partition's configuration | early sign-off, bd70902 |
-| insertion delay | at most 595 ps | 460.9 ps at SS, 358.7 at TT, 299.5 at FF (met) | clock report R34 |
-| skew | at most 100 ps | 82.1 ps at SS, 73.9 at TT, 69.1 at FF (met; 136.1 ps in R11) | clock report R34 |
-| tap spread | at most 20 ps | 0.3 ps at SS, 0.4 at TT and FF | clock report R34 |
-| hold | met at FF | partition +3.5 ps at FF (met in both modes at every corner); top +5.0 ps at FF (met); flat +3.5 ps at FF (met) | R34 sign-off runs and flat timing |
-| hold buffers | under 10% of cell area | 3.35% of the partition's cell area (4,132 buffers), 2.51% of the top's (1,224) | make check-targets, R34 |
-| SLVT share | at most 28% of cells | 18.27% of the partition's cells, 15.83% of the top's | make check-targets, R34 |
-| partition utilization | 52% | 52.37% of the core on the final database (met; 54.7% in R14) | make check-targets, R34 |
-| plain channels | at most 12 um | 11.88 um horizontal channel | make check-targets, R34 |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.165% with ideal supplies at its M5 pins; top 0.913% over its M9 pins | R34 whole sign-off runs |
+| insertion delay | at most 595 ps | 471.4 ps at SS, 374.3 at TT, 322.7 at FF (met) | clock report R37 |
+| skew | at most 100 ps | 85.1 ps at SS, 78.3 at TT, 84.5 at FF (met; 136.1 ps in R11) | clock report R37 |
+| tap spread | at most 20 ps | 1.8 ps at SS, 1.7 at TT, 1.6 at FF | clock report R37 |
+| hold | met at FF | partition +4.7 ps at FF (met in both modes at every corner); top +5.0 ps at FF (met); flat +4.7 ps at FF (met) | R37 sign-off runs and flat timing |
+| hold buffers | under 10% of cell area | 3.55% of the partition's cell area (4,373 buffers), 2.01% of the top's (982) | make check-targets, R37 |
+| SLVT share | at most 28% of cells | 18.08% of the partition's cells, 16.01% of the top's | make check-targets, R37 |
+| partition utilization | 52% | 52.30% of the core on the final database (met; 54.7% in R14) | make check-targets, R37 |
+| plain channels | at most 12 um | 11.88 um horizontal channel; the four route-table SRAMs clear of the partitions' port band | make check-targets, R37 |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.170% with ideal supplies at its M5 pins; top 0.914% over its M9 pins | R37 whole sign-off runs |
 | two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, d997161 |
 | two requests per cycle, one hot word | 2.0 | 2.000 (hot_word_rate) | bench workload, d997161 |
 | uncontended acquire latency | at most 12 cycles | 11 | bench workload, d997161 |
 | rates at WINDOW_DEPTH 16 and 24 | 2.0 | 2.000 and 2.000 at both | make bench-depths, d997161 |
-| size | about 106,000 cells, 24 SRAMs | 278,769 placed cells (4 x 63,537 + 24,621, taps and fill aside), 24 SRAMs; sign-off's count over both levels 229,821 cells with buffers and ties aside (partition 52,441) | R34 whole sign-off runs |
-| die | square, from 52% partition utilization | 319.14 x 319.14 um (101,850 um2), partitions 131.760 x 153.360 um, with the repair allowance; routed in R28, R32 and R34 | specification, section 7; R25, R28, R32, R34 |
+| size | about 106,000 cells, 24 SRAMs | 278,985 placed cells (4 x 63,650 + 24,385, taps and fill aside), 24 SRAMs; sign-off's count over both levels 229,821 cells with buffers and ties aside (partition 52,441) | R37 whole sign-off runs |
+| die | square, from 52% partition utilization | 319.14 x 319.14 um (101,850 um2), partitions 131.760 x 153.360 um, with the repair allowance; routed in R28, R32, R34 and R37 | specification, section 7; R25, R28, R32, R34, R37 |
 
 ## Status
 
@@ -166,15 +164,15 @@ Closed:
 - The memory row's wall found and answered in the flow (R12): memory clock gates beside their pins, and repair at global routing on the router's parasitics, which took the partition from -259.6 ps to 0.0 ps there (R14) where R10's placement estimates had read -6.6 ps.
 - Top pins clear of the M6 straps (0 of 362 west pins within spacing of a strap, against 52 in R11's floorplan), the H-tree at triple width, port buffers and tie fanout repair; the top trial routed with no marker (R13).
 - Shift mode: the 232 endpoints per partition copy that flat timing reports unconstrained are the walk registers' D pins, fed only by the pool, whose clock test mode holds off; with `scan_en` at 1 they capture `SI`, which is timed (`doc/implementation.rst`, section 9); flat timing counts them as known only when they are its whole list (failure case `flat_shift_unclocked`).
-- Both levels meet setup, hold and every slew limit in their whole sign-off runs with the ECO stage in the chain, every other check of both runs passes, and flat timing of both levels meets setup and hold in both modes at all three corners (R34).
+- Both levels meet setup, hold and every slew limit in their whole sign-off runs with the ECO stage and its touch-up round in the chain, every other check of both runs passes, and flat timing of both levels meets setup and hold in both modes at all three corners (R34, and R37 from a clean clone).
+- `make signoff` from a clean clone ends with both levels in SIGNOFF PASS and every own check passing (R37, second pass, commit 517edfe).
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- `make signoff` from a clean clone has not run since R28 (about 5.6 hours, without the ECO stages), so the passing runs of R34 rest on a chain that reused R32's build folder. The partition's detailed route took 3.2 hours of R28's chain; the tree stage of commit fbaa45b routed in 27 minutes in trial R36, but that tree has not gone through the ECO stage, sign-off or the top, and the next clean `make signoff` runs on it for the first time.
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
 - Mutants: the top's mutants check catches 26 of 30 and the partition's 30 of 30 and 18 of 20 (phases (e) to (g) of walk_hazards were written for three partition survivors). The six left are written up in the verification notes, section 7: three that no input reaches (a statistics counter's bit 30, the partition initialiser's done flag at the top, a ready-entry clock gate enable) and three that change only the timing of walk steps, on which the interface specification sets no bound (two window acquire counters and the pool read pointer).
-- Size: the partition has 52,441 cells with buffers and ties aside and 63,537 placed (R34), 2.3 and 2.8 times its planned 23,000, at the smallest accepted window depth, and the die is 319.14 um (routed in R28, R32 and R34) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
+- Size: the partition has 52,441 cells with buffers and ties aside and 63,650 placed (R37), 2.3 and 2.8 times its planned 23,000, at the smallest accepted window depth, and the die is 319.14 um (routed in R28, R32, R34 and R37) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 
 ## Using the repository
@@ -185,7 +183,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 | `make bench` | the twelve testbench runs on Verilator, logs in `build/bench/logs` |
 | `make bench-depths` | the workload run at `WINDOW_DEPTH` 16 and 24 |
 | `make model` | the Murphi models (needs Debian's `rumur`), outside CI |
-| `make final-partition`, `make final-top` | each level through routing, its ECO stage (`make eco-partition`, `make eco-top`) and GDS; `PARTITION_FINAL_SOURCE=5_2_route` or `TOP_FINAL_SOURCE=5_2_route` leaves a level's ECO out, and `ECO_RESUME=1` in the environment restarts a stopped ECO at its detailed route |
+| `make final-partition`, `make final-top` | each level through routing, its ECO stage (`make eco-partition`, `make eco-top`), the ECO's touch-up round (`make touchup-partition`, `make touchup-top`) and GDS; `PARTITION_FINAL_SOURCE=5_2_route` or `TOP_FINAL_SOURCE=5_2_route` leaves a level's ECO out, and `ECO_RESUME=1` in the environment restarts a stopped ECO at its detailed route |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlists, SPEF, SDC and the clock report |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level and the project's own checks; takes hours |
 | `make scan-shift`, `make xprop` | the gate-level scan shift and reset simulations (Icarus) |
