@@ -192,12 +192,14 @@ targets-fails: $(FLAT_INPUTS)
 	@grep -q '^MISS slvt' $(FAILS_DIR)/targets_overfilled.log && grep -q '^MISS utilization' $(FAILS_DIR)/targets_overfilled.log \
 	  || (echo "targets-fails: the SLVT or utilization check passed the overfilled partition"; exit 1)
 	@CASE_IN=$(TARGETS_TOP_DB) CASE_OUT=$(FAILS_DIR)/wide_channel.odb \
-	  $(OPENROAD) -no_init -exit tests/cases/wide_channel.tcl > $(FAILS_DIR)/wide_channel_case.log 2>&1 \
+	  CASE_INSTANCES='u_partition2 u_partition3' CASE_SHIFT_UM=-6 \
+	  $(OPENROAD) -no_init -exit tests/cases/move_instances.tcl > $(FAILS_DIR)/wide_channel_case.log 2>&1 \
 	  || (tail -20 $(FAILS_DIR)/wide_channel_case.log; exit 1)
 	$(call expect_failure,targets_wide_channel,$(FAIL_CHANNEL),MISS channel)
 	$(call expect_failure,targets_relaxed,$(FAIL_LOOSE),would relax)
 	@CASE_IN=$(TARGETS_TOP_DB) CASE_OUT=$(FAILS_DIR)/table_in_port_window.odb \
-	  $(OPENROAD) -no_init -exit tests/cases/table_in_port_window.tcl > $(FAILS_DIR)/table_in_port_window_case.log 2>&1 \
+	  CASE_INSTANCES='u_route_table1.u_lower.u_ram u_route_table1.u_upper.u_ram' CASE_SHIFT_UM=70 \
+	  $(OPENROAD) -no_init -exit tests/cases/move_instances.tcl > $(FAILS_DIR)/table_in_port_window_case.log 2>&1 \
 	  || (tail -20 $(FAILS_DIR)/table_in_port_window_case.log; exit 1)
 	$(call expect_failure,targets_port_window,$(FAIL_WINDOW),MISS port_window)
 	$(call expect_failure,targets_narrow_window,$(FAIL_NARROW),would relax)

@@ -22,6 +22,9 @@ foreach inst [$db_block getInsts] {
   if {![regsub {_(L|R)$} $name _SL twin_name]} continue
   set twin [$db findMaster $twin_name]
   if {$twin eq "NULL"} continue
+  # The ECO keeps the cells on the block's ports, and the final database
+  # holds that mark; this copy is a bad input, so the mark is taken off.
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
   $inst swapMaster $twin
   incr swapped
 }
