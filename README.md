@@ -106,14 +106,14 @@ The placed partition is in `doc/pictures/lock_partition_placed.png`.
 
 ![Routed partition: lock banks and pool along the north edge, units highlighted](doc/pictures/lock_partition_routed.png)
 
-The routed partition of run R32, after its ECO stage (made by `make picture-partition-routed`):
+The routed partition of run R37, after its ECO stage and touch-up round (made by `make picture-partition-routed`):
 the four lock banks and the waiter pool in one row along the north edge,
 the ports on the east edge, and the units in their highlight colours, with
 signal and clock wiring.
 
 ![Routed top level: partition copies as blocks, the arm's logic and route tables, west pins over the partitions](doc/pictures/serchio_hn_routed.png)
 
-The routed top level of run R32 (made by `make picture-top-routed`): the
+The routed top level of run R37 (made by `make picture-top-routed`): the
 four partition copies drawn as their abstracts, the route-table pairs at
 the ends of the arm, the top's logic in its middle, the clock trunk in the
 horizontal channel, and the west pins' M6 wiring over the western copies.
