@@ -101,12 +101,13 @@ The findings are listed below in three groups.
 |        |                                                    |          | requester. The mix rate of 1 per cycle is stated   |                              |         |
 |        |                                                    |          | in the specification, section 4.2.                 |                              |         |
 +--------+----------------------------------------------------+----------+----------------------------------------------------+------------------------------+---------+
-| G4     | The route tables planned for the south half of the | minor    | Route-table copies at the north and south ends of  | ``make check-targets``       | partial |
+| G4     | The route tables planned for the south half of the | minor    | Route-table copies at the north and south ends of  | ``make check-targets``       | passed  |
 |        | vertical arm overlapped the south partitions' port |          | the arm. The middle 112 um is kept for the         | (port_window: no top memory  |         |
 |        | window within 50 um of the centre.                 |          | crossbars and the partitions' ports.               | in the band of the port      |         |
 |        |                                                    |          |                                                    | windows), seen to fail in    |         |
 |        |                                                    |          |                                                    | ``make targets-fails``; top  |         |
-|        |                                                    |          |                                                    | routed (R28, R32, R34)       |         |
+|        |                                                    |          |                                                    | routed (R28, R32, R34, R37); |         |
+|        |                                                    |          |                                                    | both passed on R37           |         |
 +--------+----------------------------------------------------+----------+----------------------------------------------------+------------------------------+---------+
 | **Second reading of the plan**                                                                                                                                       |
 +--------+----------------------------------------------------+----------+----------------------------------------------------+------------------------------+---------+

@@ -132,6 +132,15 @@ checks (the four route-table SRAMs clear of the port band, the top's
 cells 24,385), the scan shift through 20 chains and the reset simulation.
 ``runs/signoff.csv`` holds this pass's recorded figures.
 
+``make targets-fails`` then ran on these final views in the same clone,
+on commit b2d3352. Its first try, on commit 0452a40, stopped in the
+generator of the overfilled partition case: the ECO marks the cells on
+the block's ports dont-touch, the final database keeps the mark, and
+``swapMaster`` refused one (ODB-0368, ``output6450``); the case now takes
+the mark off its copy. On the second try every check rejected its bad
+input, the new port band item among them (``MISS port_window`` for the
+route-table pair moved 70 um north).
+
 The touch-up round copies its input with the input's file date, so make
 ran the partition's round a second time in the same target, after the
 top's; commit 0452a40 dates the copy anew.
