@@ -10,7 +10,7 @@ links. It is written in SystemVerilog and implemented in ASAP7 at 850 MHz as
 a top level, `serchio_hn`, with four copies of the hardened partition
 `lock_partition`.
 
-Both levels' whole sign-off runs end in SIGNOFF PASS from a clean clone (run R37, commit 517edfe), with the own checks passing. The RTL is frozen at commit 7abdb24.
+Both levels' whole sign-off runs end in SIGNOFF PASS, with the own checks passing, in run R37: a `make signoff` from a clean clone on commit daba52a, then a second pass in the same clone on commit 517edfe, which reran both levels' ECO stages and everything after them. The RTL is frozen at commit 7abdb24.
 
 ### Where the figures come from
 
@@ -39,8 +39,11 @@ own new routing. Commit 517edfe adds the ECO's touch-up round (stage
   reset simulation.
 
 Lock is not applicable in a clone, which holds no lock folder beside it;
-`signoff lock` passes in the repository. Commit 0452a40, after R37, only
-dates the touch-up round's copy anew, so that make does not run it twice.
+`signoff lock` passes in the repository. The commits after 517edfe change
+no figure: 0452a40 dates the touch-up round's copy anew, so that make does
+not run it twice; b2d3352 changes only the failure cases of the target
+checks (`make targets-fails` then passed on R37's views); the rest are
+records, pictures and notes.
 
 **R34** (`runs/r34_make_signoff_partition_closed.rst`) was the first
 `make signoff` with both levels signed off, on a build folder reused from
@@ -165,7 +168,7 @@ Closed:
 - Top pins clear of the M6 straps (0 of 362 west pins within spacing of a strap, against 52 in R11's floorplan), the H-tree at triple width, port buffers and tie fanout repair; the top trial routed with no marker (R13).
 - Shift mode: the 232 endpoints per partition copy that flat timing reports unconstrained are the walk registers' D pins, fed only by the pool, whose clock test mode holds off; with `scan_en` at 1 they capture `SI`, which is timed (`doc/implementation.rst`, section 9); flat timing counts them as known only when they are its whole list (failure case `flat_shift_unclocked`).
 - Both levels meet setup, hold and every slew limit in their whole sign-off runs with the ECO stage and its touch-up round in the chain, every other check of both runs passes, and flat timing of both levels meets setup and hold in both modes at all three corners (R34, and R37 from a clean clone).
-- `make signoff` from a clean clone ends with both levels in SIGNOFF PASS and every own check passing (R37, second pass, commit 517edfe).
+- `make signoff` ends with both levels in SIGNOFF PASS and every own check passing (R37: clean first pass on daba52a, second pass on 517edfe in the same clone from the ECO stages on).
 
 Open, each listed in `signoff/pending` where it is a miss:
 
