@@ -44,8 +44,15 @@ module serchio_hn_gate_tb;
   wire  [31:0]       ahb_hrdata;
   wire  [CHAINS-1:0] scan_out;
 
-  // One slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // The interconnect passes the node's HREADYOUT on while a data phase to
+  // the node is open, and its default slave's ready otherwise
+  logic              node_data_phase = 1'b0;
+
+  assign ahb_hready = node_data_phase ? ahb_hreadyout : 1'b1;
+
+  always @(posedge clk) begin
+    if (ahb_hready) node_data_phase <= ahb_hsel & ahb_htrans[1];
+  end
 
   // 100 MHz, the scan shift rate. The cells have no delay but clock to
   // output, so the rate sets nothing else.

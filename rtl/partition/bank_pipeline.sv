@@ -418,7 +418,13 @@ module bank_pipeline
   // Reservations of the step in flight
   // ==========================================================================
 
-  assign reserved_writes  = (op_valid && !op_wake) ? (is_write_acquire ? 3'd1 : reader_count) : 3'd0;
+  // A step writes no more waiters than its bank has ready entries
+  logic [2:0] wanted_writes;
+
+  assign wanted_writes    = is_write_acquire ? 3'd1 : reader_count;
+  assign reserved_writes  = !(op_valid && !op_wake)             ? 3'd0
+                          : (ready_count < {1'b0, wanted_writes}) ? ready_count[2:0]
+                          :                                         wanted_writes;
   assign reserved_entries = (reserved_writes != 3'd0) ? {1'b0, reserved_writes} + 4'd1 : 4'd0;
   assign reserved_walk    = op_valid & (is_read_release | is_write_release);
 

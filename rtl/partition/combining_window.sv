@@ -24,6 +24,7 @@ module combining_window
 
   input  logic [BANKS-1:0]                  issue_allowed,
   input  logic [BANKS-1:0][2:0]             write_room,
+  input  logic [BANKS-1:0]                  writes_fit,
   input  logic [BANKS-1:0][3:0]             entry_room,
   input  logic                              entries_short,
   input  logic [BANKS-1:0]                  walk_room,
@@ -302,7 +303,7 @@ module combining_window
       pool_ok = (candidate_acquires[b] == 3'd0)
               | (admit_valid[b] & ~candidate_release[b] & (candidate_row[b] == admit_row[b])
                  & ~candidate_writer[b])
-              | ((candidate_acquires[b] <= write_room[b])
+              | (((candidate_acquires[b] <= write_room[b]) | writes_fit[b])
                  & (({1'b0, candidate_acquires[b]} < entry_room[b]) | entries_short));
       walk_ok = ~candidate_release[b] | walk_room[b];
       issue_next[b] = candidate_valid[b] & issue_allowed[b] & pool_ok & walk_ok;

@@ -115,6 +115,7 @@ module lock_partition
 
   logic [BANKS-1:0]          issue_allowed;
   logic [BANKS-1:0][2:0]     write_room;
+  logic [BANKS-1:0]          writes_fit;
   logic [BANKS-1:0][3:0]     entry_room;
   logic [BANKS-1:0]          walk_room;
   logic [BANKS-1:0]          window_issue;
@@ -144,6 +145,7 @@ module lock_partition
     .combined      (combined),
     .issue_allowed (issue_allowed),
     .write_room    (write_room),
+    .writes_fit    (writes_fit),
     .entry_room    (entry_room),
     .entries_short (entries_short),
     .walk_room     (walk_room),
@@ -289,18 +291,27 @@ module lock_partition
 
   // Room left for a step chosen now, which updates two cycles later, after
   // the step in its update and the step issuing now have taken their share.
-  // Writes that drain meanwhile are not counted.
+  // Writes that drain meanwhile are not counted. A step writes no more
+  // waiters than the ready entries that its bank can hold at its update,
+  // which the refills of the cycles between can raise by one each.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [3:0] writes_held;
       logic [3:0] entries_held;
       logic [1:0] walks_held;
       logic [2:0] issue_writes;
-      issue_writes     = window_issue[b] ? window_acquires[b] : 3'd0;
+      logic [3:0] issue_limit;
+      logic [3:0] candidate_limit;
+      issue_limit      = ready_count[b] + {3'd0, ~entries_short};
+      candidate_limit  = issue_limit + 4'd1;
+      issue_writes     = !window_issue[b]                            ? 3'd0
+                       : (issue_limit < {1'b0, window_acquires[b]}) ? issue_limit[2:0]
+                       :                                               window_acquires[b];
       writes_held      = {1'b0, reserved_writes[b]} + {1'b0, issue_writes};
       entries_held     = reserved_entries[b] + ((issue_writes != 3'd0) ? {1'b0, issue_writes} + 4'd1 : 4'd0);
       walks_held       = {1'b0, reserved_walk[b]} + {1'b0, window_issue[b] & window_release[b]};
       write_room[b]    = ({1'b0, write_free[b]} > writes_held) ? 3'({1'b0, write_free[b]} - writes_held) : 3'd0;
+      writes_fit[b]    = candidate_limit <= {1'b0, write_room[b]};
       entry_room[b]    = (ready_count[b] > entries_held) ? ready_count[b] - entries_held : 4'd0;
       walk_room[b]     = walk_free[b] > walks_held;
       issue_allowed[b] = init_done & ~wake_claim[b] & record_room[b];

@@ -70,15 +70,30 @@ module ahb_slave
 
   // Every transfer is registered at the port before it is decoded, so the
   // shortest transfer has one wait state.
-  assign transfer_start = ahb_hreadyout & ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign transfer_start = (state_q == IDLE) & ahb_hsel & ahb_htrans[1] & ahb_hready;
 
   always_ff @(posedge clk) begin
-    if (ahb_hreadyout) begin
+    if (transfer_start) begin
       address_q <= ahb_haddr;
       write_q   <= ahb_hwrite;
       size_q    <= ahb_hsize;
     end
   end
+
+  // The bus can hand over a transfer while the node is in reset, or hold one
+  // open across a reset. This register has no reset so that it still knows
+  // of such a data phase when the node leaves reset, which then ends it with
+  // an ERROR response.
+  logic data_phase_q;
+  logic orphan_phase;
+
+  always_ff @(posedge clk) begin
+    if (ahb_hready) begin
+      data_phase_q <= ahb_hsel & ahb_htrans[1];
+    end
+  end
+
+  assign orphan_phase = (state_q == IDLE) & data_phase_q & ~ahb_hreadyout;
 
   always_ff @(posedge clk) begin
     if (state_q == DECODE) begin
@@ -168,7 +183,9 @@ module ahb_slave
       stat_read        <= '0;
       case (state_q)
         IDLE: begin
-          if (transfer_start) begin
+          if (orphan_phase) begin
+            state_q <= ERROR;
+          end else if (transfer_start) begin
             state_q <= DECODE;
           end
         end
@@ -244,7 +261,10 @@ module ahb_slave
     ready_next = 1'b0;
     error_next = 1'b0;
     case (state_q)
-      IDLE:         ready_next = !transfer_start;
+      IDLE:         begin
+                      ready_next = !(transfer_start || orphan_phase);
+                      error_next = orphan_phase;
+                    end
       DECODE:       begin
                       ready_next = !(transfer_error || select_route || (select_partition && !write_q));
                       error_next = transfer_error;
