@@ -65,7 +65,9 @@
       "+test=walk_hazards",
       "+test=pool_pressure",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ahb_reset",
+      "+test=retry_rate"
     ],
     "timescale": "1ns/1ps"
   },

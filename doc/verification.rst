@@ -347,6 +347,18 @@ ahb                Reset values during and after initialization, a route write  
                    A route read as the first transfer during initialization must
                    wait and return 0, and route reads right behind a route write
                    and one cycle after it must return the written value.
+ahb_reset          The bus HREADY comes from a default slave while no data phase   L3, L5
+                   to the node is open, and the master stays out of the node's
+                   reset. A NODE_BASE write or RSP_CREDITS read is handed over in
+                   cycle R+1 to R+5 after ``rst_n`` rises, a NODE_BASE or
+                   RSP_CREDITS write while ``rst_n`` is low (rising 1 to 4 cycles
+                   later), a register write with ``rst_n`` falling in its wait
+                   state, and a route write that waits for initialization with
+                   ``rst_n`` falling 10, 60 and 110 cycles into its data phase.
+                   Every data phase must end within 600 cycles, either OKAY with
+                   its effect read back or with the two-cycle ERROR and no
+                   effect. An address phase taken once ``ahb_hreadyout`` was
+                   high after reset must be carried out.
 walk_hazards       (a) waiter R1, the owner releases, a WRITE_ACQUIRE arrives 2    S1, S2, S3
                    cycles before to 8 cycles after the release; the writer must
                    wait for R1's release. (b) list R1, W2, R3, walk grants R1,
@@ -386,6 +398,14 @@ pool_pressure      Three phases, each word on one port. (1) Both ports burst int
                    the words are then released one bank at a time (banks 0 to
                    3, then 3 to 0) while the flood goes on. Every queued waiter
                    must be granted once, in list order.
+retry_rate         RSP_CREDITS 4, each response credit returned in the cycle       L2, S3
+                   after its flit. A WRITE_ACQUIRE by requester 1 holds a word,
+                   then both ports send only READ_ACQUIREs to it (requesters 10
+                   to 509), one per cycle whenever they hold a credit. From the
+                   first RETRY on, the accepted rate over 2,000 cycles must be at
+                   least 1.99 per cycle, and no reader accepted in that window
+                   may be queued. Also run at WINDOW_DEPTH 24 by
+                   ``make bench-depths``.
 random, seed 1     Random mix of FETCH_ADD, acquires held 0 to 60 cycles, stray    O4, L1, L2, S1 to S3
 and seed 2         releases and malformed requests by 448 requesters, half on
                    four words of one partition, random response stalls, 2,500
@@ -429,7 +449,8 @@ accepted rate over the next 1,000 cycles            2.000
 3 Figures
 =========
 
-The workload run prints the figures below, one ``FIGURE`` line each.
+The workload and retry_rate runs print the figures below, one ``FIGURE``
+line each.
 
 ========================== ============================================= ============== =========
 Figure                     Definition                                    Specification  Goal
@@ -442,6 +463,10 @@ acquire_latency_cycles     largest of 4 uncontended requests, request    11     
                            valid to response valid
 acquire_release_rate       the same rate, READ_ACQUIRE on one port and   1.0            none
                            READ_RELEASE on the other to one word
+retry_accept_rate          requests accepted in 2,000 cycles / 2,000,    2.0            >= 1.99
+                           every READ_ACQUIRE to one held word answered
+                           RETRY (retry_rate run)
+retry_response_rate        responses in the same window / 2,000          none           none
 ========================== ============================================= ============== =========
 
 4 Review coverage
@@ -458,13 +483,13 @@ O2, L4, G1      release_rules, random
 O3              workload rates, and ``make bench-depths`` at WINDOW_DEPTH 16 and 24
 O4              same_word_pairs, random
 L1              grant_burst, workload, random
-L2              pool_flood, pool_pressure, random
-L3              reset
-L5, G3          ahb, reset
+L2              pool_flood, pool_pressure, retry_rate, random
+L3              reset, ahb_reset
+L5, G3          ahb, ahb_reset, reset
 G2              workload (acquire_release_rate)
 S1              walk_hazards (a) and (d), pool_pressure
 S2              walk_hazards (b), writer_in_readers
-S3              walk_hazards (c), pool_flood (mixed flood), pool_pressure
+S3              walk_hazards (c), pool_flood (mixed flood), pool_pressure, retry_rate
 S4              ahb (ENABLE set again), reset
 P1              writer_in_readers (walk length and rate), walk_hazards
 B1 to B3, G4    not bench items (power grid, outline, floorplan)

@@ -36,7 +36,9 @@ BENCH_RUNS     := "+test=workload" \
                   "+test=walk_hazards" \
                   "+test=pool_pressure" \
                   "+test=random +seed=1" \
-                  "+test=random +seed=2"
+                  "+test=random +seed=2" \
+                  "+test=ahb_reset" \
+                  "+test=retry_rate"
 
 BENCH_VERILATE  = verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) \
                   -Mdir $(1) $(2) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES)
@@ -79,16 +81,17 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	  printf '%-24s %-6s %8d.%03d\n' $$name $$result $$((elapsed / 1000)) $$((elapsed % 1000)); \
 	done; \
 	printf '%-24s %-6s %8d.%03d\n' total "" $$((total / 1000)) $$((total % 1000)); \
-	grep -h "^FIGURE" $(BENCH_DIR)/logs/test=workload.log || true; \
+	grep -h "^FIGURE" $(BENCH_DIR)/logs/test=workload.log $(BENCH_DIR)/logs/test=retry_rate.log 2>/dev/null || true; \
 	if [ $$status -ne 0 ]; then echo "bench: FAIL, logs in $(BENCH_DIR)/logs" >&2; fi; \
 	exit $$status
 
-# The workload at the other window depths of the accepted range; the
-# default build covers 8
-BENCH_DEPTHS   := 16 24
+# The workload at the other window depths of the accepted range, and the
+# RETRY rate at the deepest; the default build covers 8
+BENCH_DEPTHS       := 16 24
+BENCH_RETRY_DEPTH  := 24
 
 .PHONY: bench-depths
-bench-depths: $(foreach depth,$(BENCH_DEPTHS),$(BENCH_DIR)/depth$(depth)/V$(BENCH_TOP))
+bench-depths: $(foreach depth,$(BENCH_DEPTHS) $(BENCH_RETRY_DEPTH),$(BENCH_DIR)/depth$(depth)/V$(BENCH_TOP))
 	@mkdir -p $(BENCH_DIR)/logs
 	@status=0; \
 	for depth in $(BENCH_DEPTHS); do \
@@ -108,4 +111,16 @@ bench-depths: $(foreach depth,$(BENCH_DEPTHS),$(BENCH_DIR)/depth$(depth)/V$(BENC
 	  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
 	    echo "depth $$depth: workload run failed, see $$log" >&2; status=1; fi; \
 	done; \
+	depth=$(BENCH_RETRY_DEPTH); \
+	log=$(BENCH_DIR)/logs/depth$${depth}_retry_rate.log; \
+	$(BENCH_DIR)/depth$$depth/V$(BENCH_TOP) +test=retry_rate +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+	verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	value=$$(awk '$$1 == "FIGURE" && $$2 == "retry_accept_rate" { print $$3 }' $$log); \
+	if [ -z "$$value" ]; then \
+	  echo "depth $$depth: retry_accept_rate missing" >&2; status=1; \
+	else \
+	  echo "depth $$depth: retry_accept_rate $$value"; \
+	fi; \
+	if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+	  echo "depth $$depth: retry_rate run failed, see $$log" >&2; status=1; fi; \
 	exit $$status

@@ -37,9 +37,9 @@ module serchio_hn_tb;
   logic        rsp1_valid;
   logic [79:0] rsp1_flit;
   logic        rsp1_credit;
-  logic        ahb_hsel = 1'b0;
+  logic        ahb_hsel;
   logic [15:0] ahb_haddr = '0;
-  logic [1:0]  ahb_htrans = '0;
+  logic [1:0]  ahb_htrans;
   logic        ahb_hwrite = 1'b0;
   logic [2:0]  ahb_hsize = '0;
   logic [31:0] ahb_hwdata = '0;
@@ -49,8 +49,22 @@ module serchio_hn_tb;
   logic [31:0] ahb_hrdata;
   logic [19:0] scan_out;
 
-  // One slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // Bus with a default slave of no wait states
+  logic       node_data_phase = 1'b0;
+  logic       master_hsel = 1'b0;
+  logic [1:0] master_htrans = '0;
+  logic       address_shown;
+
+  always @(posedge clk)
+    if (!rst_n && ahb_bus_reset)
+      node_data_phase <= 1'b0;
+    else if (ahb_hready)
+      node_data_phase <= ahb_hsel;
+
+  assign ahb_hready    = node_data_phase ? ahb_hreadyout : 1'b1;
+  assign address_shown = !ahb_master_waits || ahb_hreadyout;
+  assign ahb_hsel      = master_hsel && address_shown;
+  assign ahb_htrans    = address_shown ? master_htrans : HTRANS_IDLE;
 
   serchio_hn dut (
     .clk           (clk),
@@ -148,6 +162,7 @@ module serchio_hn_tb;
   end
 
   always @(negedge clk) begin
+    node_hreadyout = ahb_hreadyout;
     service();
     ->serviced;
   end
@@ -168,14 +183,14 @@ module serchio_hn_tb;
       address_transfer = ahb_queue.pop_front();
       address_id = ahb_queue_id.pop_front();
       address_busy = 1;
-      ahb_hsel <= 1'b1;
-      ahb_htrans <= address_transfer.trans;
+      master_hsel <= 1'b1;
+      master_htrans <= address_transfer.trans;
       ahb_haddr <= address_transfer.address;
       ahb_hwrite <= address_transfer.write;
       ahb_hsize <= address_transfer.size;
     end else begin
-      ahb_hsel <= 1'b0;
-      ahb_htrans <= HTRANS_IDLE;
+      master_hsel <= 1'b0;
+      master_htrans <= HTRANS_IDLE;
       ahb_haddr <= 16'(random32());
       ahb_hwrite <= 1'b0;
       ahb_hsize <= 3'd2;
@@ -183,13 +198,18 @@ module serchio_hn_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && reset_checks && ahb_hreadyout)
+      mismatch("AHB: HREADYOUT high while rst_n is low");
+    if (!rst_n && reset_checks && ahb_hresp)
+      mismatch("AHB: HRESP high while rst_n is low");
+    if (!rst_n)
+      node_ready_cycle = -1;
+    else if (ahb_hreadyout && node_ready_cycle < 0)
+      node_ready_cycle = cycle;
+
+    if (!rst_n && ahb_bus_reset) begin
 
       // Master held in reset, transfers in progress are lost
-      if (reset_checks && ahb_hreadyout)
-        mismatch("AHB: HREADYOUT high while rst_n is low");
-      if (reset_checks && ahb_hresp)
-        mismatch("AHB: HRESP high while rst_n is low");
       if (data_busy) begin
         ahb_results[data_id].done = 1;
         ahb_results[data_id].lost = 1;
@@ -205,8 +225,8 @@ module serchio_hn_tb;
         if (ahb_armed)
           ahb_drive_next();
         else begin
-          ahb_hsel <= 1'b0;
-          ahb_htrans <= HTRANS_IDLE;
+          master_hsel <= 1'b0;
+          master_htrans <= HTRANS_IDLE;
         end
       end
     end else begin
@@ -239,7 +259,8 @@ module serchio_hn_tb;
         mismatch("AHB: HRESP high outside a data phase");
 
       // Address phase
-      if (address_busy && ahb_hreadyout) begin
+      if (address_busy && ahb_hsel && ahb_hready) begin
+        ahb_results[address_id].address_cycle = cycle;
         data_busy = 1;
         data_transfer = address_transfer;
         data_id = address_id;

@@ -176,6 +176,7 @@ package serchio_tb_pkg;
     bit        error;
     bit [31:0] data;
     int        waits;
+    longint    address_cycle;
     longint    finish_cycle;
   } ahb_result_t;
 
@@ -184,6 +185,17 @@ package serchio_tb_pkg;
   ahb_result_t   ahb_results [int];
   int            ahb_next_id = 0;
   bit            ahb_armed = 0;
+
+  // Bus modes. By default the master and the interconnect share rst_n with
+  // the node, and the master shows an address phase to the node only while
+  // ahb_hreadyout is high, so no transfer is handed to a node in reset.
+  bit            ahb_bus_reset = 1;
+  bit            ahb_master_waits = 1;
+
+  // Node's ahb_hreadyout at the last falling clock edge, and the cycle of
+  // the first rising edge after reset that samples it high (-1 until then)
+  bit            node_hreadyout = 0;
+  longint        node_ready_cycle = -1;
 
   // Model registers follow every write that completes with OKAY
   function automatic void register_written(bit [15:0] address, bit [31:0] data);
@@ -219,6 +231,7 @@ package serchio_tb_pkg;
     result.error = 0;
     result.data = '0;
     result.waits = 0;
+    result.address_cycle = -1;
     result.finish_cycle = 0;
     ahb_queue.push_back(transfer);
     ahb_queue_id.push_back(ahb_next_id);

@@ -1304,6 +1304,290 @@ package serchio_test_pkg;
     endtask
 
     // ==========================================================================
+    // Test: ahb_reset
+    // ==========================================================================
+
+    int okay_count = 0;
+    int error_count = 0;
+
+    // rst_n low for the given cycles, then high. Returns in the cycle in
+    // which rst_n rises.
+    task reset_node(int low_cycles);
+      reset_level = 1'b0;
+      wait_cycles(low_cycles);
+      reset_level = 1'b1;
+    endtask
+
+    // The bus modes are set in a task of their own. The simulator drops a
+    // write to a package variable that the same task writes again later,
+    // across its waits, and the zero delay keeps this task from being inlined.
+    task bus_modes(bit bus_reset, bit master_waits);
+      ahb_bus_reset = bus_reset;
+      ahb_master_waits = master_waits;
+      #0;
+    endtask
+
+    // A data phase that never ends holds the bus, so the run stops there
+    task ahb_bounded(int id, int limit, string what);
+      longint last = cycle + limit;
+      while (!ahb_results[id].done && cycle < last)
+        tick();
+      if (!ahb_results[id].done) begin
+        mismatch($sformatf("AHB: %s still in its data phase after %0d cycles", what, limit));
+        finish_bench();
+      end
+    endtask
+
+    task ahb_taken(int id, int limit, string what);
+      longint last = cycle + limit;
+      while (ahb_results[id].address_cycle < 0 && cycle < last)
+        tick();
+      if (ahb_results[id].address_cycle < 0) begin
+        mismatch($sformatf("bench: address phase of the %s not taken within %0d cycles", what, limit));
+        finish_bench();
+      end
+    endtask
+
+    // A transfer either ends OKAY and its effect reads back, or ends with
+    // the two-cycle ERROR (shape checked by the master) and has no effect.
+    // ERROR is refused where the node had already left reset.
+    task judge(int id, bit write, bit [15:0] address, bit [31:0] carried, bit [31:0] untouched, bit must_carry,
+               string what);
+      bit [31:0] data;
+      string     responses [2] = '{"OKAY", "ERROR"};
+      $display("%s: %s after %0d wait states", what, responses[ahb_results[id].error], ahb_results[id].waits);
+      if (ahb_results[id].error) begin
+        error_count++;
+        if (must_carry)
+          mismatch($sformatf("AHB: %s answered ERROR, taken once ahb_hreadyout was high after reset", what));
+        if (write) begin
+          ahb_read(address, data);
+          if (data != untouched)
+            mismatch($sformatf("AHB: %s answered ERROR, yet 0x%h reads 0x%h, expected 0x%h", what, address, data,
+                               untouched));
+        end
+      end else begin
+        okay_count++;
+        data = ahb_results[id].data;
+        if (write)
+          ahb_read(address, data);
+        if (data != carried)
+          mismatch($sformatf("AHB: %s answered OKAY without its effect, 0x%h reads 0x%h, expected 0x%h", what,
+                             address, data, carried));
+      end
+    endtask
+
+    task test_ahb_reset();
+      int        id;
+      longint    rise;
+      string     what;
+      bit [15:0] address;
+      bit [31:0] value;
+      int        delays [3] = '{10, 60, 110};
+      string     reads [2] = '{"NODE_BASE write", "RSP_CREDITS read"};
+      string     writes [2] = '{"NODE_BASE write", "RSP_CREDITS write"};
+      string     firsts [2] = '{"NODE_BASE write", "route write"};
+
+      // The master and the interconnect stay out of the node's reset, and
+      // address phases are handed over whatever ahb_hreadyout shows
+      bus_modes(0, 0);
+
+      // Reset tail, address phase in cycle R+k
+      for (int k = 1; k <= 5; k++)
+        for (int kind = 0; kind < 2; kind++) begin
+          reset_node(6);
+          rise = cycle;
+          wait_cycles(k - 1);
+          if (kind == 0)
+            id = ahb_push(1, NODE_BASE, 32'h0010_0010);
+          else
+            id = ahb_push(0, RSP_CREDITS, '0);
+          what = $sformatf("%s in cycle R+%0d", reads[kind], k);
+          ahb_bounded(id, 600, what);
+          if (ahb_results[id].address_cycle != rise + k)
+            mismatch($sformatf("bench: %s taken in cycle R+%0d", what, ahb_results[id].address_cycle - rise));
+          $display("ahb_hreadyout first high in cycle R+%0d", node_ready_cycle - rise);
+          judge(id, kind == 0, kind == 0 ? NODE_BASE : RSP_CREDITS, kind == 0 ? 32'h0010_0010 : 32'h4,
+                kind == 0 ? 32'h0 : 32'h4, ahb_results[id].address_cycle >= node_ready_cycle, what);
+        end
+
+      // Transfer handed over while rst_n is low, rst_n rising d cycles later
+      for (int d = 1; d <= 4; d++)
+        for (int kind = 0; kind < 2; kind++) begin
+          reset_level = 1'b0;
+          wait_cycles(4);
+          address = kind == 0 ? NODE_BASE : RSP_CREDITS;
+          value = kind == 0 ? 32'h0010_0010 : 32'h9;
+          id = ahb_push(1, address, value);
+          wait_cycles(d + 1);
+          reset_level = 1'b1;
+          rise = cycle;
+          what = $sformatf("%s with rst_n low, rising %0d cycles later", writes[kind], d);
+          ahb_bounded(id, 600, what);
+          if (ahb_results[id].address_cycle != rise - d)
+            mismatch($sformatf("bench: %s taken in cycle %0d, rst_n rising in cycle %0d", what,
+                               ahb_results[id].address_cycle, rise));
+          judge(id, 1, address, value, kind == 0 ? 32'h0 : 32'h4, 0, what);
+        end
+
+      // Register write with rst_n falling in its wait state
+      for (int kind = 0; kind < 2; kind++) begin
+        reset_node(6);
+        wait_cycles(8);
+        address = kind == 0 ? NODE_BASE : RSP_CREDITS;
+        value = kind == 0 ? 32'h0010_0010 : 32'h9;
+        what = $sformatf("%s with rst_n falling in its wait state", writes[kind]);
+        id = ahb_push(1, address, value);
+        ahb_taken(id, 40, what);
+        if (ahb_results[id].done || node_hreadyout)
+          mismatch($sformatf("AHB: %s, no wait state after the address phase", what));
+        reset_node(6);
+        ahb_bounded(id, 600, what);
+        judge(id, 1, address, value, kind == 0 ? 32'h0 : 32'h4, 0, what);
+      end
+
+      // Address phase in the first cycle in which ahb_hreadyout is high
+      for (int kind = 0; kind < 2; kind++) begin
+        reset_node(6);
+        bus_modes(0, 1);
+        address = kind == 0 ? NODE_BASE : ROUTE + 16'h0100;
+        value = kind == 0 ? 32'h0010_0010 : {7'b0, 1'b1, route_of(64)};
+        what = $sformatf("%s in the first cycle of ahb_hreadyout high", firsts[kind]);
+        id = ahb_push(1, address, value);
+        ahb_bounded(id, 600, what);
+        bus_modes(0, 0);
+        if (ahb_results[id].address_cycle != node_ready_cycle)
+          mismatch($sformatf("bench: %s taken %0d cycles after the first ready cycle", what,
+                             ahb_results[id].address_cycle - node_ready_cycle));
+        judge(id, 1, address, value, 32'h0, 1, what);
+      end
+
+      // Route write waiting for initialization, rst_n falling during it
+      foreach (delays[n]) begin
+        reset_node(6);
+        bus_modes(0, 1);
+        address = ROUTE + 16'(4 * (80 + n));
+        value = {7'b0, 1'b1, route_of(80 + n)};
+        what = $sformatf("route write with rst_n falling %0d cycles into its data phase", delays[n]);
+        id = ahb_push(1, address, value);
+        ahb_taken(id, 40, what);
+        bus_modes(0, 0);
+        wait_cycles(delays[n]);
+        if (ahb_results[id].done)
+          mismatch($sformatf("AHB: %s ended before initialization could end", what));
+        reset_node(6);
+        ahb_bounded(id, 600, what);
+        judge(id, 1, address, value, 32'h0, 0, what);
+      end
+
+      bus_modes(1, 1);
+      $display("ahb_reset: %0d transfers answered OKAY, %0d answered ERROR", okay_count, error_count);
+    endtask
+
+    // ==========================================================================
+    // Test: retry_rate
+    // ==========================================================================
+
+    task test_retry_rate();
+      int     word;
+      int     reader = 0;
+      int     queued = 0;
+      int     id;
+      int     history [$];
+      longint flood_start;
+      longint first_retry = -1;
+      longint window_start = -1;
+      longint steady = -1;
+      longint accepted_start = 0;
+      longint sent_start = 0;
+      longint limit;
+      int     owing;
+      int     quiet;
+      real    accept_rate;
+      real    response_rate;
+      configure(4);
+      word = bank_words[2][0][60];
+      call(0, WRITE_ACQUIRE, word, 0, 1, GRANT, 0, "writer holds the word");
+
+      // Readers 10 to 509 on both ports for at least 2,300 cycles. The rates
+      // are taken over the last 2,000, which start no earlier than the first
+      // RETRY response, because the node's queues are still filling until then.
+      flood_start = cycle;
+      while (cycle < flood_start + 2300 || window_start < 0 || cycle < window_start + 2000) begin
+        if (first_retry < 0 && count_status(word, RETRY) > 0) begin
+          first_retry = cycle;
+          window_start = (first_retry < flood_start + 300) ? flood_start + 300 : first_retry;
+        end
+        if (window_start < 0 && cycle >= flood_start + 2300) begin
+          mismatch("retry_rate: no RETRY after 2,300 cycles of readers");
+          break;
+        end
+        if (cycle == window_start) begin
+          accepted_start = accepted[0] + accepted[1];
+          sent_start = sent[0] + sent[1];
+        end
+        for (int port = 0; port < 2; port++)
+          if (send_queue[port].size() < 2) begin
+            send(port, request_flit(READ_ACQUIRE, word, 0, 10 + reader));
+            reader = (reader + 1) % 500;
+          end
+        tick();
+      end
+      accept_rate = real'(accepted[0] + accepted[1] - accepted_start) / 2000.0;
+      response_rate = real'(sent[0] + sent[1] - sent_start) / 2000.0;
+      if (window_start < 0)
+        finish_bench();
+
+      // With the node's queues full a RETRY takes about 40 cycles, so the
+      // readers without a response are counted once that number has held
+      // for 200 cycles
+      flush();
+      owing = owed();
+      quiet = 0;
+      limit = cycle + 3000;
+      while (quiet < 200 && cycle < limit) begin
+        tick();
+        quiet = (owed() == owing) ? quiet + 1 : 0;
+        owing = owed();
+      end
+
+      // Readers still without a response are on the waiter list. Every
+      // reader accepted after the last of them must be answered RETRY.
+      history = word_requests[word];
+      foreach (history[n]) begin
+        id = history[n];
+        if (requests[id].opcode != READ_ACQUIRE)
+          continue;
+        if (!requests[id].answered) begin
+          queued++;
+          if (requests[id].cycle + 1 > steady)
+            steady = requests[id].cycle + 1;
+        end else if (requests[id].status != RETRY)
+          mismatch($sformatf("retry_rate: reader answered while the writer holds: %s", describe(id)));
+      end
+      $display("retry_rate: %0d readers queued, the last accepted in cycle %0d of the flood", queued,
+               steady - 1 - flood_start);
+      $display("retry_rate: first RETRY in cycle %0d, rates over cycles %0d to %0d of the flood",
+               first_retry - flood_start, window_start - flood_start, window_start - flood_start + 1999);
+      $display("FIGURE retry_accept_rate %0.3f", accept_rate);
+      $display("FIGURE retry_response_rate %0.3f", response_rate);
+      if (queued < POOL_ENTRIES - POOL_RESERVE)
+        mismatch($sformatf("retry_rate: %0d readers queued, the pool guarantees %0d", queued,
+                           POOL_ENTRIES - POOL_RESERVE));
+      if (steady > window_start)
+        mismatch($sformatf("retry_rate: a reader accepted in cycle %0d of the flood was queued, inside the window",
+                           steady - 1 - flood_start));
+      if (accept_rate < 1.99)
+        mismatch($sformatf("retry_accept_rate %0.3f with every READ_ACQUIRE answered RETRY, the specification gives 2.0",
+                           accept_rate));
+
+      // Release wakes the list
+      call(1, WRITE_RELEASE, word, 0, 1, RELEASED, 0, "writer releases");
+      settle(3000);
+      finish_test();
+    endtask
+
+    // ==========================================================================
     // Test: walk_hazards
     // ==========================================================================
 
@@ -1904,6 +2188,8 @@ package serchio_test_pkg;
         "walk_hazards":      test_walk_hazards();
         "pool_pressure":     test_pool_pressure();
         "random":            test_random();
+        "ahb_reset":         test_ahb_reset();
+        "retry_rate":        test_retry_rate();
         default:             mismatch($sformatf("unknown test '%s'", test_name));
       endcase
       finish_bench();
