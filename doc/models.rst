@@ -180,19 +180,24 @@ counter width          2 bits  32 bits
 ====================== ======= ============ ==================================
 
 The model follows the partition as it was specified before its RTL was
-written. Three later changes of the RTL are not in it: issue select chooses
-each bank's step a cycle ahead and registers it, the record queue holds three
-records per bank, and a FETCH_ADD or READ_ACQUIRE step skips the pool-write
-gate while its row stays open to readers. The bench covers them, and the
-model does not.
+written, with one later change of the RTL added. The pool-write gate counts
+each step for no more writes than the entries it can take at its update
+(section 4, item 4), in a simpler form than the RTL's (section 5). Three later
+changes are not in the model: issue select chooses each bank's step a cycle
+ahead and registers it, the record queue holds three records per bank, and a
+FETCH_ADD or READ_ACQUIRE step skips the pool-write gate while its row stays
+open to readers. The testbench covers those three. It covers the bounded
+write count with the retry_rate run, which measures the rate at which the
+node accepts requests once every READ_ACQUIRE is answered RETRY (2.000 per
+cycle at WINDOW_DEPTH 8 and 24 on commit 8b3cce5).
 
 One cycle does the following, on the state at the start of the cycle:
 
 1. Issue select picks a waiting wake step first, and otherwise the oldest
    window entry whose word has no older entry. An entry issues only when the
    record queue has room for its record and the read stage's record, and the
-   pool write queue has room for the writes it may queue plus those reserved
-   by the read stage. The SRAM word is captured at issue.
+   pool write queue has room for its writes after those reserved by the read
+   stage (section 4, item 4). The SRAM word is captured at issue.
 2. The pool port serves the walk's read when the entry it needs has no write
    pending, and otherwise drains one queued write. It does nothing in a cycle
    that another bank holds it.
@@ -218,7 +223,7 @@ The list is empty when the new head equals the tail.
 ----------------------------
 
 The constants listed below select the pipeline as first specified, one fault
-at a time, and three faults that show the checks can fail.
+at a time, and four faults that show the checks can fail.
 
 =================== ==========================================================
 Constant            Effect
@@ -235,6 +240,8 @@ PLAN_ROOM           issue select reserves pool-write room for readers only
 FAULT = 1           no forwarding from the previous update
 FAULT = 2           the youngest window entry issues first
 FAULT = 3           a combined FETCH_ADD adds 1 per requester
+FAULT = 4           a candidate's entry bound leaves out the entries that a
+                    wake step in its update frees
 =================== ==========================================================
 
 3.3 Properties
@@ -288,9 +295,16 @@ specifications leave the choice open.
    walk reads and queued writes. Without this input the walk on one word
    always outpaces a requester's reply, and at these sizes neither P2, P3
    nor a RETRY is reached (checked by a run with the input removed).
-4. Pool-write room is counted as one write per request that may queue (two
-   for the classic list's link), against the queue's occupancy plus the read
-   stage's reservation. Record room is counted in records.
+4. A step is counted for one pool write per request that can queue, but for
+   no more writes than the pool entries it can take at its update. The
+   classic list adds one write for the link. The step in the read stage is
+   bounded by the free entries. A candidate at issue select is bounded by the
+   free entries, plus two while a wake step is in the read stage, because that
+   step can free the head entry and, when the list empties, the tail, and the
+   next update can take both. A candidate issues when these writes fit in the
+   queue after its occupancy and the read stage's writes, which is the case
+   when either its acquires or the most entries it can take fit. Record room
+   is counted in records.
 5. The pipeline as first specified says nothing about a last READ_RELEASE
    while the walk runs. The message model reads it as an immediate hand-over.
    The pipeline model reads it as no action, because the walk engine is busy
@@ -319,6 +333,21 @@ limit, so nothing was cut for time beyond the sizes of section 3.1.
 - Lane buffers and credits, ingress, the crossbars, egress, the route table,
   the AHB port and reset.
 - The pace of one wake step per cycle. The models take one step at a time.
+- The third pipeline stage, the ready queues and their refill of one entry
+  per cycle. The pipeline model has two stages, issue select with the SRAM
+  read and the update, and an entry freed by a wake step can be taken by the
+  next update at once. The most entries a candidate can take is the free
+  entries, plus two while a wake step is in its update. In the RTL it is the
+  bank's ready count, plus one when the free map is not empty, plus one.
+- The entry-room part of the pool-write gate, which compares a candidate's
+  acquires with the bank's ready entries left after the reservations.
+- Throughput. The model has no rate check, so it cannot show how the bounded
+  write count changes the rate at which READ_ACQUIRE steps issue once the
+  pool is exhausted.
+- A check, at the sizes of section 3.1, of the entries that a wake step frees.
+  With FAULT = 4 at those sizes the model passes, with the same 1,350,928
+  states as without the fault. That term of the bound is checked only by the
+  short_bound run, with a queue of 1 entry and a pool of 3.
 
 6 Results
 =========
@@ -327,31 +356,32 @@ The runs of ``make model`` are listed below, with the constants that each run
 sets. Times are wall-clock seconds on the build machine, with 4 threads for
 runs that must pass and one thread otherwise.
 
-================================== ============================= ========= ====== =======================================
-Run                                Constants                     States    Time   Result
-================================== ============================= ========= ====== =======================================
-lock_protocol                                                    8,945     < 1    pass
-lock_protocol_stray                STRAY                         95,582    2      pass
-lock_protocol_release_wake         RULES = 1                     11,919    < 1    writer overtaken without bound (F1)
-lock_protocol_reader_bypass        RULES = 2                     10,239    < 1    writer overtaken without bound
-lock_protocol_plan                 RULES = 3                     2,541     < 1    writer and reader together (P2)
-partition_pipeline                                               1,348,048 136    pass
-partition_pipeline_plan            all three PLAN, queue 3       85,780    5      waiter lost (P1)
-partition_pipeline_plan_list       PLAN_LIST, queue 3            80,937    5      waiter lost (P1)
-partition_pipeline_plan_handover   PLAN_HANDOVER                 189,886   13     waiters stranded on a free lock (P2)
-partition_pipeline_plan_room       PLAN_ROOM                     99,282    7      pool write queue overflow (P3)
-partition_pipeline_no_forward      FAULT = 1                     1,854     < 1    count equals read holders
-partition_pipeline_age_order       FAULT = 2                     1,342     < 1    steps out of arrival order
-partition_pipeline_sum             FAULT = 3                     3,278     < 1    FETCH_ADD value differs
-partition_pipeline_shallow         queue 1, pool 3, no deadlock  225,328   23     every request answered violated (S1)
-================================== ============================= ========= ====== =======================================
+================================== ======================================== ========= ====== =======================================
+Run                                Constants                                States    Time   Result
+================================== ======================================== ========= ====== =======================================
+lock_protocol                                                               8,945     < 1    pass
+lock_protocol_stray                STRAY                                    95,582    2      pass
+lock_protocol_release_wake         RULES = 1                                11,919    < 1    writer overtaken without bound (F1)
+lock_protocol_reader_bypass        RULES = 2                                10,239    < 1    writer overtaken without bound
+lock_protocol_plan                 RULES = 3                                2,541     < 1    writer and reader together (P2)
+partition_pipeline                                                          1,350,928 132    pass
+partition_pipeline_plan            all three PLAN, queue 3                  85,780    5      waiter lost (P1)
+partition_pipeline_plan_list       PLAN_LIST, queue 3                       80,937    5      waiter lost (P1)
+partition_pipeline_plan_handover   PLAN_HANDOVER                            190,584   14     waiters stranded on a free lock (P2)
+partition_pipeline_plan_room       PLAN_ROOM                                99,366    7      pool write queue overflow (P3)
+partition_pipeline_no_forward      FAULT = 1                                1,854     < 1    count equals read holders
+partition_pipeline_age_order       FAULT = 2                                1,342     < 1    steps out of arrival order
+partition_pipeline_sum             FAULT = 3                                3,278     < 1    FETCH_ADD value differs
+partition_pipeline_shallow         queue 1, pool 3, no deadlock             241,024   25     every request answered violated (S1)
+partition_pipeline_short_bound     FAULT = 4, queue 1, pool 3, no deadlock  86,756    5      pool write queue overflow
+================================== ======================================== ========= ====== =======================================
 
 The fixed pipeline spends about 30 s on the search and the rest on Rumur's
 liveness proof, which runs on one thread. With a pool of 3 entries the same
-run has 266,740 states and takes 64 s, but it cannot show P3, because two
+run has 269,956 states and takes 28 s, but it cannot show P3, because two
 waiters then fill the pool before they fill the write queue. The whole target
 takes about 4.5 minutes, compilation included, and the fixed pipeline
-between 136 and 149 s over three runs.
+between 132 and 134 s over two runs.
 
 The runs above make these properties fail: writer overtaken without bound,
 writer and reader together, count equals read holders, waiter lost, waiters
@@ -474,10 +504,14 @@ answered RETRY, exactly once.
 ----------------------------------------------------------
 
 With a queue of 1 entry and the merge limit of 2, a merged pair of readers
-needs two writes and never issues. The liveness property fails. With Rumur's
-deadlock check on, the same run stops on a deadlock, because every requester
-is then waiting. The pool write queue must hold at least the writes of one
-full window entry, that is the merge limit (4).
+issues only when it can take at most one pool entry, that is when at most one
+entry is free and no wake step is in its update. In the trace that the run
+prints, the pair arrives while the walk grants a queued writer. The list
+empties, two entries are free, and no later request to the word can pass the
+pair to fill the pool again. The liveness property fails, with no queue
+overflow. With Rumur's deadlock check on, the same run stops on a deadlock,
+because every requester is then waiting. The pool write queue must hold at
+least the writes of one full window entry, that is the merge limit (4).
 
 Directed test: W is held for writing and four READ_ACQUIREs to W arrive in
 two consecutive cycles on both ports, so that they can merge. All four must

@@ -35,5 +35,7 @@ model:
 	$(MODEL_RUN) partition_pipeline_sum        $(PIPELINE_MODEL) "differs from the sequential result" FAULT=3 || status=1; \
 	$(MODEL_RUN) partition_pipeline_shallow    $(PIPELINE_MODEL) "every request answered\" violated" \
 	             WRITE_DEPTH=1 POOL_SIZE=3 --deadlock-detection=off --threads=4 || status=1; \
+	$(MODEL_RUN) partition_pipeline_short_bound $(PIPELINE_MODEL) "pool write queue overflow"   \
+	             FAULT=4 WRITE_DEPTH=1 POOL_SIZE=3 --deadlock-detection=off || status=1; \
 	echo "model: summary in $(MODEL_BUILD)/summary.txt"; \
 	exit $$status

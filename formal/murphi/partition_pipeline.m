@@ -18,7 +18,8 @@ const
   PLAN_ROOM     : false;
 
   -- Faults that show the checks can fail: 1 no forwarding,
-  -- 2 youngest entry issues first, 3 combined sum counts requesters
+  -- 2 youngest entry issues first, 3 combined sum counts requesters,
+  -- 4 write bound leaves out the entries freed before the update
   FAULT         : 0;
 
   LOCK    : 0;
@@ -41,6 +42,7 @@ type
   record_t    : 0..RECORD_DEPTH-1;
   write_t     : 0..WRITE_DEPTH-1;
   need_t      : 0..MERGE_LIMIT+1;
+  limit_t     : 0..POOL_SIZE+2;
 
   op_t     : enum { FETCH_ADD, READ_ACQUIRE, WRITE_ACQUIRE, READ_RELEASE, WRITE_RELEASE, WAKE };
   -- ERR is the ERROR status, whose name Murphi reserves
@@ -80,7 +82,6 @@ type
     word   : word_t;
     count  : members_t;
     member : array [member_t] of requester_t;
-    writes : need_t;
     data   : lock_word_t;
     entry  : entry_t;
     waiter : waiter_t;
@@ -236,14 +237,28 @@ begin
   return false;
 end;
 
--- Pool writes reserved at issue for the requests that may queue
-function write_need(op : op_t; count : members_t) : need_t;
+-- Pool writes of a step that can take at most the given number of entries
+function write_need(op : op_t; count : members_t; entries : limit_t) : need_t;
+var n : members_t;
 begin
   if op != READ_ACQUIRE & op != WRITE_ACQUIRE then return 0; endif;
   if PLAN_ROOM & op = WRITE_ACQUIRE then return 0; endif;
+  if entries < count then n := entries; else n := count; endif;
   -- the classic list also rewrites the old tail's next pointer
-  if PLAN_LIST then return count + 1; endif;
-  return count;
+  if PLAN_LIST & n > 0 then return n + 1; endif;
+  return n;
+end;
+
+-- Most entries that a step issued now can take at its update next cycle.
+-- The pool has no ready queues, so an entry freed by the wake step in its
+-- update (the head, and the tail when the list empties) can be taken by the
+-- next update at once, where the RTL refills one ready entry per cycle.
+function entry_limit() : limit_t;
+begin
+  if read_stage.valid & FAULT != 4 then
+    if read_stage.op = WAKE then return available() + 2; endif;
+  endif;
+  return available();
 end;
 
 -- ============================================================================
@@ -708,6 +723,7 @@ var issue : stage_entry_t;
     in_flight_records : 0..1;
     in_flight_writes : need_t;
     record_room : boolean;
+    limit : limit_t;
     need : need_t;
     older : boolean;
     issued : 0..WINDOW_DEPTH;
@@ -722,9 +738,11 @@ begin
   in_flight_writes := 0;
   if read_stage.valid then
     in_flight_records := 1;
-    in_flight_writes := read_stage.writes;
+    -- the step in its update takes no more than the free entries
+    in_flight_writes := write_need(read_stage.op, read_stage.count, available());
   endif;
   record_room := record_count + in_flight_records + 1 <= RECORD_DEPTH;
+  limit := entry_limit();
 
   if walk_state = WALK_STEP then
     -- wake steps go ahead of the window
@@ -733,7 +751,6 @@ begin
       issue.op     := WAKE;
       issue.word   := LOCK;
       issue.count  := 0;
-      issue.writes := 0;
       issue.data   := bank[LOCK];
       issue.entry  := walk_entry;
       issue.waiter := walk_waiter;
@@ -747,14 +764,14 @@ begin
         for j : slot_t do
           if j < k & window[j].word = window[k].word & FAULT != 2 then older := true; endif;
         endfor;
-        need := write_need(window[k].op, window[k].count);
+        -- fits when its acquires or the entries it can take fit
+        need := write_need(window[k].op, window[k].count, limit);
         if !older & record_room & write_count + in_flight_writes + need <= WRITE_DEPTH then
           issue.valid  := true;
           issue.op     := window[k].op;
           issue.word   := window[k].word;
           issue.count  := window[k].count;
           issue.member := window[k].member;
-          issue.writes := need;
           issue.data   := bank[window[k].word];
           issued := k;
         endif;
