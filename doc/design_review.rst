@@ -173,7 +173,8 @@ listed with the place where it is settled.
 Point                                                       Settled in
 =========================================================== =====================================================
 AHB behaviour while ``rst_n`` is low                        interface specification, section 6.4
-                                                            (``ahb_hreadyout`` held low, no transfer accepted)
+                                                            (``ahb_hreadyout`` held low, and a transfer handed
+                                                            over in reset ends with ERROR)
 an arrival merging into the entry that issues in its cycle  interface specification, section 5.1, for the
                                                             outcome. The cycle rule is open.
 counter and reader-count wrap                               interface specification, sections 3.1 (modulo 2^32)

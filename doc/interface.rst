@@ -290,7 +290,8 @@ While ``waking`` is set, READ_ACQUIREs are granted at once and WRITE_ACQUIREs
 join the tail, and a READ_RELEASE that brings ``value`` to 0 hands the lock to
 nobody: the step that ends the walk grants a writer at the head if ``value``
 is then 0. A writer therefore waits at most until the readers granted ahead
-of it have released, and readers that arrive after it queue behind it.
+of it have released, and readers that arrive after the walk has ended queue
+behind it.
 
 The walk takes one step on a word at a time, and each step waits until the
 pool entry it reads has been written. Steps on different words overlap. The
@@ -315,7 +316,8 @@ are queued before the first RETRY.
 Every request receives exactly one response, with its own requester ID and
 tag. A waiting acquire receives its GRANT when the wake walk reaches it.
 ERROR and RETRY carry value 0. The route field is the route-table entry of the
-requester at the time the response is looked up (section 6.3).
+requester at the time the response is allocated to its response port
+(section 6.3).
 
 5 Ordering
 ==========
@@ -361,8 +363,9 @@ flit was valid on a request port.
 
 The router may send a flit on request link k only while it holds a credit for
 that link, and each flit uses one. The node returns a credit by holding
-``reqK_credit`` high for one cycle per credit. Each link has an 8-entry
-queue, so the router's credit count never exceeds 8.
+``reqK_credit`` high for one cycle per credit. A credit returned in cycle n
+can be used from cycle n + 1. Each link has an 8-entry queue, so the
+router's credit count never exceeds 8.
 
 After reset the router holds no credits. The node returns the first 8
 credits on each link, one per cycle, once initialization has ended and
@@ -385,25 +388,49 @@ request credits.
 
 The route table maps each requester ID to a 24-bit route and a valid bit.
 A response for a requester whose entry is not valid is dropped, counted in
-``RESPONSES_DROPPED`` and sets ``STATUS.ROUTE_MISS``. A route written over
-AHB is used by every response looked up after the write completes. For a
-response already in the node at the time of the write, the old or the new
-route may be used, and the order is free.
+``RESPONSES_DROPPED`` and sets ``STATUS.ROUTE_MISS``. A response is
+allocated to its response port two cycles before its flit is valid there. A
+route written over AHB is used by every response allocated after the cycle
+in which the write completes, and a response allocated earlier may carry the
+old or the new route.
 
 6.4 Reset
 ---------
 
-``rst_n`` is the only reset and the node has one clock domain. While
-``rst_n`` is low, and for at most 4 cycles after it rises (the reset
-synchronizer and the registered reset behind it), the node is in reset: it
-ignores ``reqK_valid`` and ``rspK_credit``, drives ``reqK_credit``,
-``rspK_valid`` and ``ahb_hresp`` low and holds ``ahb_hreadyout`` low, so that
-no port accepts a transfer. Every request, response and credit inside the
-node is discarded, every register and statistics counter returns to its reset
-value, and the init engine then clears every lock word, free map and route
-entry in 256 cycles. The router must reset its ends of all four links with
-the same ``rst_n``: its request credits return to 0 and its response buffer
-empties. Requests in flight when ``rst_n`` falls receive no response.
+``rst_n`` is the only reset and the node has one clock domain. Edge n is
+the n-th rising edge of ``clk`` after ``rst_n`` rises. While ``rst_n`` is low
+and until edge 3 (the reset synchronizer and the registered reset behind
+it), the node is in reset. It ignores ``reqK_valid`` and ``rspK_credit`` and
+drives ``reqK_credit``, ``rspK_valid``, ``ahb_hreadyout`` and ``ahb_hresp``
+low. The node has left reset in the cycle that follows edge 3. Every
+request, response and credit inside the node is discarded, every register
+and statistics counter returns to its reset value, and the init engine then
+clears every lock word, free map and route entry in 256 cycles. The router
+must reset its ends of all four links with the same ``rst_n``: its request
+credits return to 0 and its response buffer empties. Requests in flight when
+``rst_n`` falls receive no response.
+
+``ahb_hreadyout`` is held low from the fall of ``rst_n`` until the node has
+left reset, and the first cycle in which it can be high is the one that
+follows edge 4. This departs from AHB-Lite, which asks a slave to drive
+HREADYOUT high in reset. A low ``ahb_hreadyout`` does not stop the bus from
+handing the node an address phase, and the transfers of the AHB-Lite port
+around a reset end as listed below.
+
+============================================================ ==============================================
+Transfer                                                     Outcome
+============================================================ ==============================================
+address phase while ``rst_n`` is low or before the node has  not carried out, data phase held with
+left reset                                                   ``ahb_hreadyout`` low until the node has left
+                                                             reset, then the two-cycle ERROR response
+data phase open when ``rst_n`` falls                         discarded, then ends the same way
+address phase from the cycle in which the node has left      carried out
+reset on
+============================================================ ==============================================
+
+On a bus whose ``ahb_hready`` is the node's own ``ahb_hreadyout`` during
+reset, a spurious two-cycle ERROR response can follow reset. No master has a
+transfer open then, so it is ignored.
 
 7 AHB-Lite registers
 ====================
@@ -425,20 +452,22 @@ read is in flight.
 
 The registers are listed below. Reset values are in hex.
 
-==================== =================== ====== ====== =================================================
-Address              Name                Type   Reset  Function
-==================== =================== ====== ====== =================================================
-0x0000               CONTROL             RW     0      bit 0 ENABLE, set only (section 7.3)
-0x0004               STATUS              RO     0      bit 0 INIT_DONE, bit 1 ENABLED, bit 8 ROUTE_MISS
-0x0008               NODE_BASE           RW     0      bits 25:0, address bits 39:14 of the window
-0x000C               RSP_CREDITS         RW     4      bits 3:0, router buffer depth of each response link
-0x0100 to 0x0114     top counters        RO     0      section 7.4
-0x0200 to 0x027C     partition counters  RO     0      partition p, counter k at 0x0200 + 0x20 p + 4 k
-0x1000 to 0x17FC     ROUTE               RW     0      entry n at 0x1000 + 4 n: bit 24 valid, bits 23:0 route
-==================== =================== ====== ====== =================================================
+==================== =================== ============== ====== =================================================
+Address              Name                Type           Reset  Function
+==================== =================== ============== ====== =================================================
+0x0000               CONTROL             RW             0      bit 0 ENABLE, set only (section 7.3)
+0x0004               STATUS              RO, bit 8 W1C  0      bit 0 INIT_DONE, bit 1 ENABLED, bit 8 ROUTE_MISS
+0x0008               NODE_BASE           RW             0      bits 25:0, address bits 39:14 of the window
+0x000C               RSP_CREDITS         RW             4      bits 3:0, router buffer depth of each response link
+0x0100 to 0x0114     top counters        RO             0      section 7.4
+0x0200 to 0x027C     partition counters  RO             0      partition p, counter k at 0x0200 + 0x20 p + 4 k
+0x1000 to 0x17FC     ROUTE               RW             0      entry n at 0x1000 + 4 n: bit 24 valid, bits 23:0 route
+==================== =================== ============== ====== =================================================
 
 ENABLED reads 1 once ``ENABLE`` is set and initialization has ended.
-ROUTE_MISS is sticky and is cleared by writing 1 to it.
+ROUTE_MISS is sticky. A STATUS write with bit 8 set clears it, and the
+other bits of the write are ignored. A drop in the cycle in which the write
+completes keeps ROUTE_MISS set.
 
 Reads return 0 in unused bits. A route write goes to both copies of the
 table. A route read returns copy 0.
@@ -450,9 +479,11 @@ table. A route read returns copy 0.
 ``rst_n``. Writing 0 has no effect. The node returns request credits and
 loads the response credit counters once per reset: at the first cycle in
 which ``ENABLE`` is set and initialization has ended. ``RSP_CREDITS`` can be
-written only while ``ENABLE`` is clear; a later write, and a write of 0, is
-ignored. ``NODE_BASE`` and the route table stay writable, and software must
-load them before setting ``ENABLE``.
+written only while ``ENABLE`` is clear. A later write, and a write whose
+bits 3:0 are 0, is ignored. ``NODE_BASE`` and the route table stay writable,
+and software must load them before setting ``ENABLE``. A request flit valid
+at a port in or after the cycle in which a ``NODE_BASE`` write completes is
+checked against the new value, and an earlier one against the old.
 
 7.4 Statistics counters
 -----------------------
@@ -491,9 +522,11 @@ k   Counter                 Counts
 
 Once enabled, the node accepts two requests per cycle, one on each link,
 when the requests go to different banks, and also when every request is a
-READ_ACQUIRE or FETCH_ADD to one word. Two ports sending READ_ACQUIRE and
-READ_RELEASE to one word are served at one step per cycle, because releases
-are never combined. While a wake walk runs, its grants share the two
-response links with the grants of new requests, so the accepted rate falls
-below two per cycle until the walk has answered every waiter it wakes. The
+READ_ACQUIRE or FETCH_ADD to one word. The one-word rate has two exceptions.
+READ_ACQUIREs that must wait are accepted at most at one per cycle in a
+partition, because its waiter pool has one port. While a wake walk runs, its
+grants share the two response links with the grants of new requests, so the
+accepted rate falls below two per cycle until the walk has answered every
+waiter it wakes. Two ports sending READ_ACQUIRE and READ_RELEASE to one word
+are served at one step per cycle, because releases are never combined. The
 rates are measured by the testbench's workload run.

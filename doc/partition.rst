@@ -161,6 +161,23 @@ the new step reaches its update two cycles later. Room that frees in the
 meantime is not counted, so a gate can hold a step back but never lets a
 queue overflow.
 
+A step's acquires are its readers, or one writer. It makes no more pool
+writes than the bank's ready entries it can take, so each step in flight is
+counted for only the writes it can make, as listed below, and for one pool
+entry more than those writes when it makes any.
+
+=================== ======================================================================
+Step                Pool writes counted
+=================== ======================================================================
+in its update       the smaller of its acquires and the bank's ready count
+issuing now         the smaller of its acquires and the ready count, where the ready count
+                    gains one if the free map is not empty
+=================== ======================================================================
+
+The write room is the free entries of the bank's pool write queue, with the
+write taken in this cycle counted as free, less the pool writes of the two
+steps ahead. The gates are listed below for a candidate with n acquires.
+
 =================== ======================================================================
 Gate                Condition for the candidate to issue in the next cycle
 =================== ======================================================================
@@ -169,14 +186,19 @@ wake                no wake step claims the bank's next issue slot
 record queue        the record queue holds fewer than 3 records once the step in update,
                     the step issuing now and the new step are counted and the record
                     drained in this cycle is removed
-pool writes         an entry with n acquires (readers, or one writer) finds room for n
-                    waiter writes in the bank's pool write queue, less the write taken
-                    in this cycle and the shares of the two steps ahead of it
-pool entries        the bank's ready queue holds n + 1 entries, less the shares of the
-                    two steps ahead of it, or the free map is empty
+pool writes         n fits the write room, or the most entries that the candidate could
+                    take by its update fit it: the ready count, plus one if the free map
+                    is not empty, plus one for a refill in the next cycle
+pool entries        the bank's ready queue holds n + 1 entries, less the pool entries
+                    of the two steps ahead of it, or the free map is empty
 walk slots          a READ_RELEASE or WRITE_RELEASE finds a free walk slot in its bank
                     after the two steps ahead of it
 =================== ======================================================================
+
+The pool write queue therefore never overflows, which keeps the walk's wait
+for a pending write of its entry and a writer's pool write safe. Once the
+pool is exhausted, every READ_ACQUIRE step passes the pool gates and is
+answered RETRY, and a hot word takes two requests per cycle.
 
 The pool gates are skipped for a FETCH_ADD or READ_ACQUIRE step whose row
 cannot queue a waiter. That holds when the bank's last update left the row
@@ -189,10 +211,7 @@ other cycle.
 The open flag and its row are registered from each update and hold through
 cycles in which the bank has no update, because the row keeps the state of
 its last update until the next one. A flag that cleared on such a bubble
-would end the rule after any stall. Steps of 4 readers, as left in the
-window by a wake walk, then meet the pool gates with two steps in flight and
-issue once in three cycles, so the hot word stays at 1.33 requests per cycle
-after the walk.
+would end the rule after any stall.
 
 5 Bank pipeline
 ===============
@@ -340,8 +359,9 @@ same-word entries out of order            each bank issues only its oldest entry
 lane 1 overtakes lane 0 after a stall     cross-lane order counts in the lane buffers
 more grants than the grant lanes take     record queue gate at issue select, steps
                                           in flight counted
-more waiters than the write queue holds   write queue gate at issue, step in flight
-                                          counted, writers included
+more waiters than the write queue holds   write queue gate at issue, steps in flight
+                                          counted for the writes they can make,
+                                          writers included
 more entries needed than are parked       ready queue gate at issue, or RETRY once the
                                           free map is empty
 walk reads an entry before its write      walk reads wait until the bank's write queue

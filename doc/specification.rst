@@ -232,8 +232,9 @@ request 0, 1     valid ignored, credit held low, returns 8 credits, one per cycl
                  queue emptied
 response 0, 1    valid held low, credit ignored, loads the credit count from RSP_CREDITS
                  count cleared
-AHB-Lite         HREADYOUT held low              table accesses wait until initialization
-                                                 ends
+AHB-Lite         HREADYOUT held low, a transfer  table accesses wait until initialization
+                 handed over is not carried out  ends
+                 and ends with ERROR
 ================ =============================== ==========================================
 
 ``ENABLE`` is set only, stays set until ``rst_n`` and is acted on once per

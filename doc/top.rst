@@ -113,7 +113,8 @@ The flit queue holds 8 flits, the queue head and 7 entries behind it. Because
 the router holds at most 8 credits and the capture register never stalls, the
 queue never overflows. A request credit is returned in the cycle after a flit
 leaves the queue head, one per cycle. The 8 initial credits of each link are
-returned one per cycle from the cycle after the node starts (section 4).
+returned one per cycle from the third cycle after the node starts (section
+4.2).
 
 Each request lane (port k, partition p) has its own counter of 4 credits,
 reset to full. Port k always uses lane k, so the two ports never compete for a
@@ -171,9 +172,11 @@ credit.
 Every AHB-Lite transfer is registered at the port in its address phase and
 decoded in the first data-phase cycle, so every transfer except IDLE and BUSY
 has at least one wait state. ``ahb_hreadyout``, ``ahb_hresp`` and
-``ahb_hrdata`` are registers. A new address phase is accepted in every cycle
-in which ``ahb_hreadyout`` is high, including the last cycle of a transfer.
-The wait states are listed below.
+``ahb_hrdata`` are registers. Outside reset (section 5), an address phase
+is taken in every cycle in which ``ahb_hsel``, the bus ``ahb_hready`` and
+``ahb_htrans[1]`` (NONSEQ or SEQ) are high, including the last cycle of a
+transfer. ``ahb_hreadyout`` only extends the data phase. The wait states are
+listed below.
 
 ========================================= =========== ==============================================
 Transfer                                  Wait states Notes
@@ -203,10 +206,13 @@ that partition's ``stat_valid``, with ``stat_data`` as read data.
 --------------
 
 The node starts in the first cycle in which ``ENABLE`` is set and ``INIT_DONE``
-is 1. In the next cycle each ingress begins to return its 8 request credits,
-each response port loads its credit counter from ``RSP_CREDITS`` and
-``STATUS.ENABLED`` is set. This happens once per reset. ``RSP_CREDITS`` ignores
-writes of 0 and every write once ``ENABLE`` is set.
+is 1. In the next cycle each response port loads its credit counter from
+``RSP_CREDITS`` and ``STATUS.ENABLED`` is set. Each ingress returns its 8
+request credits, one per cycle, from the third cycle after the node starts,
+because the start passes the node-start register and the ingress's count of
+owed credits before it reaches the credit register. This happens once per
+reset. ``RSP_CREDITS`` ignores a write whose bits 3:0 are 0 and every write
+once ``ENABLE`` is set.
 
 5 Reset
 =======
@@ -223,17 +229,30 @@ directly.
 The reset sequence is listed below. Edge n is the n-th rising edge of ``clk``
 after the event.
 
-=================== ======= ===========================================================
+=================== ======= =================================================================
 Event               Edge    Effect
-=================== ======= ===========================================================
+=================== ======= =================================================================
 ``rst_n`` falls     none    port registers cleared at once
 ``rst_n`` falls     1       reset register asserted, partition ``rst_n`` low
 ``rst_n`` falls     2       every other register of the top reset
 ``rst_n`` rises     2       synchronizer output released
-``rst_n`` rises     3       reset register released
-``rst_n`` rises     4       ``ahb_hreadyout`` high, first route row cleared
+``rst_n`` rises     3       reset register released, the node has left reset
+``rst_n`` rises     4       ``ahb_hreadyout`` high at the earliest, first route row cleared
 ``rst_n`` rises     259     last route row cleared, ``INIT_DONE`` set
-=================== ======= ===========================================================
+=================== ======= =================================================================
+
+The AHB-Lite port sees address phases while the node is in reset but carries
+out none of them. It keeps one register without reset that follows whether a
+data phase to the node is open, loaded with ``ahb_hsel`` and
+``ahb_htrans[1]`` in every cycle in which ``ahb_hready`` is high. When the
+node has left reset with this register set and ``ahb_hreadyout`` low, the
+port ends that data phase with the two-cycle ERROR response. A transfer
+handed over while ``rst_n`` is low or before edge 3 ends this way, and so
+does a transfer whose data phase was open when ``rst_n`` fell. Address phases
+from the cycle after edge 3 on are carried out. On a bus whose ``ahb_hready`` is
+the node's own ``ahb_hreadyout`` during reset, the register is not loaded in
+reset and may wake with either value, so a spurious two-cycle ERROR response
+can follow reset. No master has a transfer open then, so it is ignored.
 
 The init engine clears one row of all four route SRAMs per cycle and blocks
 both lookup slots until it is done. The partitions clear their own lock words
