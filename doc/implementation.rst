@@ -34,8 +34,8 @@ floorplan       ``flow/<level>/floorplan.tcl``        ``2_floorplan.odb``       
 global place    ``flow/lib/place.tcl``                ``3_global_place.odb``      global placement, scan chains
 placement       ``flow/lib/resize.tcl``               ``3_place.odb``             repair, detailed placement
 clock tree      ``flow/lock_partition/cts.tcl``       ``4_cts.odb``               partition tree, hold repair
-abstract        ``flow/lock_partition/abstract.tcl``  ``lock_partition.lef``,     placed partition's LEF and one
-                                                      ``lock_partition_*.lib``    Liberty view per corner
+abstract        ``flow/lib/abstract.tcl``             ``<level>.lef``,            routed level's LEF and one
+                                                      ``<level>_*.lib``           Liberty view per corner
 =============== ===================================== =========================== ======================================
 
 The shared procedures are in ``flow/lib``: ``platform.tcl`` (views,

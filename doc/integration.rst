@@ -8,10 +8,10 @@ Serchio-HN integration notes
 ===============================
 
 Serchio-HN is delivered as a hard block of 319.14 x 319.14 um
-(specification, section 7; 310.5 x 310.5 um in runs R04 to R24) for
-each memory-side mesh stop. It faces the router with its west edge, takes the configuration
-bus on its north edge and the scan ports on its south edge. Signals route up
-to M7 inside the block, and M8 and M9 carry power. These notes give what the
+(specification, section 7) for each memory-side mesh stop. It faces the
+router with its west edge, takes the configuration bus on its north edge and
+the scan ports on its south edge. Signals route up to M7 inside the block,
+and M8 and M9 carry power. These notes give what the
 chip needs to place, feed, bring up and time the block. Its ports and
 registers are specified in the interface specification, and its floorplan,
 clock and power budgets in the specification.
@@ -24,9 +24,9 @@ clock and power budgets in the specification.
 
 The request and response pins follow the router's pin order on the west
 edge, on M6, over the two western partitions. The groups are listed below
-from north to south. The clock pin stands at the middle of the edge
-(y = 114 um from the south-west corner), in the mouth of the 12 um channel
-that carries the clock trunk.
+from north to south. The clock pin stands at mid-height of the edge
+(y = 159.57 um from the south-west corner), in the mouth of the 11.88 um
+channel that carries the clock trunk.
 
 ====== ======================================================= =====
 Order  Group                                                   Pins
@@ -85,7 +85,7 @@ the route table stay writable while the node runs.
 
 The block assumes the chip's M9 bumps. Each rail has its bumps on a 40 um
 grid, and the two rails are offset by half a pitch (20 um), which gives about
-32 bumps per rail over the block. Sign-off feeds each bump into the block as
+64 bumps per rail over the block. Sign-off feeds each bump into the block as
 source points along the M9 straps under its pad. A bump plan with another
 pitch or offset needs a new IR run at the top.
 
@@ -152,25 +152,26 @@ covered by scan. In test mode ``rst_n`` bypasses the reset synchronizer
 6 Hand-off views
 ================
 
-The views are listed below. ``make views`` builds all of them into the build
-tree. The first pass has not reached routing, so the views that need a routed
-database have not been built yet.
+``make views`` builds the views below from the final routed databases of
+both levels, into ``build/views/lock_partition`` for the partition and
+``build/views/serchio_hn`` for the node.
 
-=================================== ========================= ============ ======================
-View                                Levels                    Make target  Status
-=================================== ========================= ============ ======================
-GDS                                 top with partitions       make views   not yet built
-LEF abstract                        top, partition            make views   not yet built
-Liberty, SS and FF                  top, partition            make views   not yet built
-synthesized and scan netlists       top, partition            make views   before routing
-routed netlist                      top, partition            make views   not yet built
-SPEF per corner                     top, partition            make views   not yet built
-SDC, func and shift                 top, partition            make views   before routing
-partition budgets                   partition                 make views   before routing
-flat timing report, both levels     node                      make views   not yet built
-clock report (taps, insertion)      node                      make views   not yet built
-=================================== ========================= ============ ======================
+=================================== ================== ==============================================
+View                                Levels             Notes
+=================================== ================== ==============================================
+GDS                                 partition, node    the node's with the partitions in it
+LEF abstract                        partition, node
+Liberty, SS, TT and FF              partition, node    one file per corner, each written in a
+                                                       session with only that corner loaded
+routed netlist (``6_final.v``)      partition, node
+SPEF                                partition, node    one file, because the platform has one set
+                                                       of RC values and one extraction serves
+                                                       every corner
+SDC, flow, func and shift           partition, node
+clock report, SS, TT and FF         node
+flat timing status, func and shift  node
+at SS, TT and FF
+=================================== ================== ==============================================
 
-The views marked "before routing" can be built from the synthesized design.
 The Liberty and timing figures of the SRAMs rest on typical-only macro views,
 so they are estimates.

@@ -105,25 +105,28 @@ $(PARTITION)/4_cts.odb: $(PARTITION)/4_cts.stamp
 	$(call run_step,lock_partition,BLOCK=lock_partition $(OPENROAD_RUN) flow/lock_partition/cts.tcl)
 
 # ----------------------------------------------------------------------------
-# Partition abstract for the top
+# LEF abstracts and timing views
 # ----------------------------------------------------------------------------
 
-$(PARTITION)/abstract.stamp: $(PARTITION)/6_final.odb $(PARTITION)/6_final.spef $(LAYOUT_LIB) \
-    constraints/lock_partition.flow.sdc flow/lock_partition/setup.tcl flow/lock_partition/abstract.tcl FORCE
-	$(stamp)
-
 # One session per corner, because a view written with several corners
-# loaded takes the slow clock-to-output at the fast corner too.
-$(PARTITION)/lock_partition.lef: $(PARTITION)/abstract.stamp
-	$(call run_step,lock_partition,BLOCK=lock_partition CORNER=slow $(OPENROAD_RUN) flow/lock_partition/abstract.tcl)
+# loaded takes the slow clock-to-output at the fast corner too. The
+# partition's views are the top's macro views, and the top's are hand-off
+# views of the node.
+define abstract_views
+$(1)/abstract.stamp: $(1)/6_final.odb $(1)/6_final.spef $(LAYOUT_LIB) $(3) \
+    constraints/$(2).flow.sdc flow/$(2)/setup.tcl flow/lib/abstract.tcl FORCE
+	$$(stamp)
+
+$(1)/$(2).lef: $(1)/abstract.stamp
+	$$(call run_step,$(2),BLOCK=$(2) CORNER=slow $$(OPENROAD_RUN) flow/lib/abstract.tcl)
 	@for corner in typical fast; do \
-	  BLOCK=lock_partition CORNER=$$corner $(OPENROAD_RUN) flow/lock_partition/abstract.tcl \
-	    > $(PARTITION)/lock_partition_$$corner.log 2>&1 || { tail -40 $(PARTITION)/lock_partition_$$corner.log; exit 1; }; \
+	  BLOCK=$(2) CORNER=$$$$corner $$(OPENROAD_RUN) flow/lib/abstract.tcl \
+	    > $(1)/$(2)_$$$$corner.log 2>&1 || { tail -40 $(1)/$(2)_$$$$corner.log; exit 1; }; \
 	done
 
-$(PARTITION)/lock_partition_slow.lib $(PARTITION)/lock_partition_typical.lib $(PARTITION)/lock_partition_fast.lib: \
-    $(PARTITION)/lock_partition.lef
-	@test -f $@
+$(1)/$(2)_slow.lib $(1)/$(2)_typical.lib $(1)/$(2)_fast.lib: $(1)/$(2).lef
+	@test -f $$@
+endef
 
 # ----------------------------------------------------------------------------
 # Top
@@ -253,21 +256,26 @@ endef
 $(eval $(call route_stages,$(PARTITION),lock_partition,,,$(PARTITION_FINAL_SOURCE)))
 $(eval $(call route_stages,$(TOP),serchio_hn,$(PARTITION)/lock_partition.lef,$(PARTITION)/6_final.gds,$(TOP_FINAL_SOURCE)))
 
+$(eval $(call abstract_views,$(PARTITION),lock_partition,))
+$(eval $(call abstract_views,$(TOP),serchio_hn,$(PARTITION)/lock_partition.lef \
+  $(PARTITION)/lock_partition_slow.lib $(PARTITION)/lock_partition_typical.lib $(PARTITION)/lock_partition_fast.lib))
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 VIEWS := $(BUILD)/views
 
-views: $(PARTITION)/lock_partition.lef $(PARTITION)/6_final.gds $(TOP)/6_final.gds
+# The flat timing and clock reports are views whether or not their targets
+# are met; own-checks judges them.
+views: $(PARTITION)/lock_partition.lef $(PARTITION)/6_final.gds $(TOP)/serchio_hn.lef $(TOP)/6_final.gds
 	@mkdir -p $(VIEWS)/lock_partition $(VIEWS)/serchio_hn
 	cp $(PARTITION)/6_final.gds $(PARTITION)/lock_partition.lef $(PARTITION)/lock_partition_*.lib \
 	  $(PARTITION)/6_final.v $(PARTITION)/6_final.spef constraints/lock_partition.*.sdc $(VIEWS)/lock_partition/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef constraints/serchio_hn.*.sdc $(VIEWS)/serchio_hn/
-	@# The report is a view whether or not its targets are met; own-checks judges it.
-	-$(MAKE) --no-print-directory clock-report
-	cp $(BUILD)/flat_timing/clock_slow.rpt $(BUILD)/flat_timing/clock_typical.rpt \
-	  $(BUILD)/flat_timing/clock_fast.rpt $(VIEWS)/serchio_hn/
+	cp $(TOP)/6_final.gds $(TOP)/serchio_hn.lef $(TOP)/serchio_hn_*.lib \
+	  $(TOP)/6_final.v $(TOP)/6_final.spef constraints/serchio_hn.*.sdc $(VIEWS)/serchio_hn/
+	-$(MAKE) --no-print-directory flat-timing clock-report
+	cp $(FLAT_STATUS) $(CLOCK_REPORTS) $(VIEWS)/serchio_hn/
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

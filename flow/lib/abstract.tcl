@@ -1,11 +1,10 @@
 # ============================================================================
 # abstract.tcl
-# Lock-bank partition LEF and timing view for the top
+# LEF abstract and timing view of a routed level
 # ============================================================================
 
 source flow/lib/openroad.tcl
 
-set corner_code(typical) TT
 set corner $::env(CORNER)
 set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
 flow_read_lefs
