@@ -60,8 +60,8 @@
       "+test=release_rules",
       "+test=same_word_pairs",
       "+test=grant_burst",
-      "+test=pool_flood",
-      "+test=ahb",
+      "+test=pool_flood,retry_rate",
+      "+test=ahb,ahb_reset",
       "+test=walk_hazards",
       "+test=pool_pressure",
       "+test=random +seed=1",

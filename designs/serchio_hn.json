@@ -60,14 +60,12 @@
       "+test=release_rules",
       "+test=same_word_pairs",
       "+test=grant_burst",
-      "+test=pool_flood",
-      "+test=ahb",
+      "+test=pool_flood,retry_rate",
+      "+test=ahb,ahb_reset",
       "+test=walk_hazards",
       "+test=pool_pressure",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=ahb_reset",
-      "+test=retry_rate"
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

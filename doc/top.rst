@@ -290,10 +290,10 @@ request crossbar                        552
 egress crossbar with grant buffers      1,844
 response ports (2)                      284
 route tables (2), without SRAMs         2
-AHB-Lite slave                          133
+AHB-Lite slave                          134
 statistics                              192
 init engine and reset                   12
-total                                   4,329
+total                                   4,330
 ======================================= ==========
 
 The cell counts of the whole top are listed below.

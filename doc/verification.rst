@@ -14,7 +14,9 @@ configuration port, and every response is checked against a reference model
 written from the interface specification, not from the RTL. The bench runs
 on Verilator (``--binary --timing``). A run is chosen by ``+test=NAME`` and,
 for the random runs, ``+seed=N``, and the clock period is read from
-``+period_ns``. The partitions are tested where they stand, inside the node.
+``+period_ns``. A run may name several tests separated by commas, and each
+later test starts from a reset node with idle links. The 12 runs hold 14
+tests, since ahb_reset follows ahb and retry_rate follows pool_flood. The partitions are tested where they stand, inside the node.
 
 1 Testbench
 ===========
@@ -503,11 +505,12 @@ from the checkout, with the log of each in ``build/bench/logs``. It prints
 the result and wall time of each run and their total, and fails when a run
 does not end with ``BENCH PASS``. ``BENCH_DIR`` moves the build and the logs
 to another folder, and ``BENCH_RTL_DIR`` builds against another copy of the
-RTL. The default build has WINDOW_DEPTH 8. The 12 runs take 19 to 23 s
+RTL. The default build has WINDOW_DEPTH 8. The 12 runs take about 25 s
 together without the build, most of it in simulating the RTL.
 ``make bench-depths`` builds with ``+define+SERCHIO_WINDOW_DEPTH=16`` and
-``=24`` and makes the workload run at each depth. It fails unless both rate
-figures reach 2.0 and the run passes at both depths.
+``=24`` and makes the workload run at each depth, and the retry_rate run at
+depth 24. It fails unless both workload rate figures reach 2.0 and every run
+passes, which for retry_rate holds its accepted rate to 1.99 per cycle.
 
 The gate-level checks run on the netlists of a flow stage (``6_final`` by
 default, ``NETLIST_STAGE`` picks another) with the kit's cell models in

@@ -31,14 +31,12 @@ BENCH_RUNS     := "+test=workload" \
                   "+test=release_rules" \
                   "+test=same_word_pairs" \
                   "+test=grant_burst" \
-                  "+test=pool_flood" \
-                  "+test=ahb" \
+                  "+test=pool_flood,retry_rate" \
+                  "+test=ahb,ahb_reset" \
                   "+test=walk_hazards" \
                   "+test=pool_pressure" \
                   "+test=random +seed=1" \
-                  "+test=random +seed=2" \
-                  "+test=ahb_reset" \
-                  "+test=retry_rate"
+                  "+test=random +seed=2"
 
 BENCH_VERILATE  = verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) \
                   -Mdir $(1) $(2) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES)
@@ -81,7 +79,7 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	  printf '%-24s %-6s %8d.%03d\n' $$name $$result $$((elapsed / 1000)) $$((elapsed % 1000)); \
 	done; \
 	printf '%-24s %-6s %8d.%03d\n' total "" $$((total / 1000)) $$((total % 1000)); \
-	grep -h "^FIGURE" $(BENCH_DIR)/logs/test=workload.log $(BENCH_DIR)/logs/test=retry_rate.log 2>/dev/null || true; \
+	grep -h "^FIGURE" $(BENCH_DIR)/logs/test=workload.log $(BENCH_DIR)/logs/test=pool_flood,retry_rate.log 2>/dev/null || true; \
 	if [ $$status -ne 0 ]; then echo "bench: FAIL, logs in $(BENCH_DIR)/logs" >&2; fi; \
 	exit $$status
 

@@ -2166,7 +2166,17 @@ package serchio_test_pkg;
     // Run
     // ==========================================================================
 
+    function automatic void split_names(string list, ref string names [$]);
+      int start = 0;
+      for (int k = 0; k <= list.len(); k++)
+        if (k == list.len() || list[k] == ",") begin
+          names.push_back(list.substr(start, k - 1));
+          start = k + 1;
+        end
+    endfunction
+
     task run();
+      string names [$];
       foreach (agent_busy[n])
         agent_busy[n] = 0;
       foreach (next_tag[n])
@@ -2176,22 +2186,37 @@ package serchio_test_pkg;
       seed_random(seed);
       choose_random_words();
       power_up();
-      case (test_name)
-        "workload":          test_workload();
-        "reset":             test_reset();
-        "writer_in_readers": test_writer_in_readers();
-        "release_rules":     test_release_rules();
-        "same_word_pairs":   test_same_word_pairs();
-        "grant_burst":       test_grant_burst();
-        "pool_flood":        test_pool_flood();
-        "ahb":               test_ahb();
-        "walk_hazards":      test_walk_hazards();
-        "pool_pressure":     test_pool_pressure();
-        "random":            test_random();
-        "ahb_reset":         test_ahb_reset();
-        "retry_rate":        test_retry_rate();
-        default:             mismatch($sformatf("unknown test '%s'", test_name));
-      endcase
+
+      // A run may name several tests, separated by commas. Each later test
+      // starts from a reset node, whose reset also clears the model, with the
+      // bench's links and agents idle and its own cycle limit.
+      split_names(test_name, names);
+      foreach (names[n]) begin
+        if (n > 0) begin
+          clear_agents();
+          response_stall = '{0, 0};
+          response_stall_percent = 0;
+          random_percent = 90;
+          watchdog_cycles = cycle + 30000;
+          power_up();
+        end
+        case (names[n])
+          "workload":          test_workload();
+          "reset":             test_reset();
+          "writer_in_readers": test_writer_in_readers();
+          "release_rules":     test_release_rules();
+          "same_word_pairs":   test_same_word_pairs();
+          "grant_burst":       test_grant_burst();
+          "pool_flood":        test_pool_flood();
+          "ahb":               test_ahb();
+          "walk_hazards":      test_walk_hazards();
+          "pool_pressure":     test_pool_pressure();
+          "random":            test_random();
+          "ahb_reset":         test_ahb_reset();
+          "retry_rate":        test_retry_rate();
+          default:             mismatch($sformatf("unknown test '%s'", names[n]));
+        endcase
+      end
       finish_bench();
     endtask
 
