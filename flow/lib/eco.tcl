@@ -126,8 +126,11 @@ if {[info exists abstract_liberty(slow)]} {
 # buffers (+1.4% of cell area) and 4,003 nets to route again, against 358
 # buffers at 5 ps, so the hold margin stays at 5 ps now that the stage
 # leaves the clock nets alone (run R19).
-set eco_setup_margin [expr {$eco_round == 1 ? 15 : 0}]
-set eco_hold_margin  [expr {$eco_round == 1 ? 5 : 0}]
+# The touch-up round repairs only a miss, to a small margin: in run R38
+# the partition's first round read +15.1 ps at SS on its estimate and
+# -12.9 ps once routed, on the reset tree from the rst_n port.
+set eco_setup_margin [expr {$eco_round == 1 ? 15 : 5}]
+set eco_hold_margin  [expr {$eco_round == 1 ? 5 : 2}]
 # Sign-off's limit on register clock-pin slew at the typical corner
 # (ASAP7), in ps as the timer reports it
 set eco_clock_slew_limit 60.0
@@ -354,6 +357,15 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     dict set locked [$inst getName] 1
+  }
+}
+
+# The touch-up round numbers its split buffers and nets on from the first
+# round's, whose names they would otherwise take
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_clock_split_([0-9]+)$} [$inst getName] -> index]} {
+    set ::clock_split_count(eco_clock_split) \
+      [expr {max($index, [info exists ::clock_split_count(eco_clock_split)] ? $::clock_split_count(eco_clock_split) : 0)}]
   }
 }
 
