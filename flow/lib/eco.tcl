@@ -18,8 +18,8 @@
 # database 5_2_route.odb with the margins below. Round 2 (stage
 # 5_4_touchup) reads 5_3_eco.odb and mends only what is still missed on
 # its own extraction: pins over their slew limit, and setup or hold below
-# zero, with no margin and without repair_design, whose wire estimates
-# would change nets that meet their limits. A round that finds nothing to
+# zero, to the small margins below and without repair_design, whose wire
+# estimates would change nets that meet their limits. A round that finds nothing to
 # mend copies its input. In run R37 the top's first round left one pin
 # over the slew limit on its new routing (wire3122/A, 0.3326 ns at SS in
 # sign-off's electrical check): a BUFx2 that repair_design had put on an
