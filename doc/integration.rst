@@ -169,8 +169,7 @@ SPEF                                partition, node    one file, because the pla
                                                        every corner
 SDC, flow, func and shift           partition, node
 clock report, SS, TT and FF         node
-flat timing status, func and shift  node
-at SS, TT and FF
+flat timing status                  node               func and shift at SS, TT and FF
 =================================== ================== ==============================================
 
 The Liberty and timing figures of the SRAMs rest on typical-only macro views,

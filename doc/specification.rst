@@ -554,11 +554,14 @@ four to five cycles.
 13 RTL freeze
 =============
 
-The RTL is frozen at commit 7abdb24, the last commit that changed
-``rtl/``. It is the RTL of the trial netlist (runs R03 and R04) and of the
-first routed pass, at ``WINDOW_DEPTH`` 8. From the freeze on, a change to
-``rtl/`` needs a reason from a timing or sign-off report, a review finding
-or a failing test, and its commit message names that reason.
+The RTL was frozen at commit 7abdb24, the RTL of the trial netlist (runs
+R03 and R04) and of the first routed pass, at ``WINDOW_DEPTH`` 8. From the
+freeze on, a change to ``rtl/`` needs a reason from a timing or sign-off
+report, a review finding or a failing test, and its commit message names
+that reason. The one change since is commit 8b3cce5, which mends the
+AHB-Lite port's transfers in reset and the pool write gate, each with a
+bench run that failed before it (ahb_reset and retry_rate), and was
+implemented again at both levels in run R38.
 
 The outline that follows from 52% partition utilization (section 7) is a
 die of 319.14 x 319.14 um, or 101,850 um2, with partitions of 131.760 x
