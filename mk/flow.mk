@@ -30,7 +30,7 @@ place-partition:     $(PARTITION)/3_place.odb
 cts-partition:       $(PARTITION)/4_cts.odb
 route-partition:     $(PARTITION)/5_2_route.odb
 eco-partition:       $(PARTITION)/5_3_eco.odb
-touchup-partition:   $(PARTITION)/5_4_touchup.odb
+touchup-partition:   $(PARTITION)/5_5_touchup.odb
 final-partition:     $(PARTITION)/6_final.gds
 abstract-partition:  $(PARTITION)/lock_partition.lef
 synth-top:           $(TOP)/1_synth.v
@@ -39,7 +39,7 @@ place-top:           $(TOP)/3_place.odb
 cts-top:             $(TOP)/4_cts.odb
 route-top:           $(TOP)/5_2_route.odb
 eco-top:             $(TOP)/5_3_eco.odb
-touchup-top:         $(TOP)/5_4_touchup.odb
+touchup-top:         $(TOP)/5_5_touchup.odb
 final-top:           $(TOP)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -184,18 +184,19 @@ MACRO_LEFS      := $(foreach master,fakeregfile_128x64 fakeram7_256x32 fakeram_2
                      $(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
 # $(1) build folder, $(2) block, $(3) hardened blocks' LEFs, $(4) their GDS,
-# $(5) the stage that the final stage reads: 5_2_route (detailed route) or
-# 5_3_eco (the ECO on it) or 5_4_touchup (the ECO's touch-up round), for
-# each level on its own.
+# $(5) the stage that the final stage reads: 5_2_route (detailed route),
+# 5_3_eco (the ECO on it), or 5_4_touchup or 5_5_touchup (the ECO's
+# touch-up rounds), for each level on its own.
 # The top's ECO met setup, hold and every slew in sign-off's checks on
 # R28's routed top (run R30). The partition's took setup from -27.1 to
 # -12.4 ps and hold from -4.8 to +3.2 ps in R32, and without gate clones
 # it met setup, hold and slew in sign-off's checks on R28's partition (R33).
-# The touch-up round 5_4_touchup mends what the ECO's own routing still
-# misses on a fresh extraction, and copies its input where nothing is
-# missed; the top's first round left one slew pin in run R37.
-PARTITION_FINAL_SOURCE ?= 5_4_touchup
-TOP_FINAL_SOURCE       ?= 5_4_touchup
+# The touch-up rounds 5_4_touchup and 5_5_touchup mend what the routing
+# of the round before still misses on a fresh extraction, and copy their
+# input where nothing is missed; the top's first round left one slew pin
+# in run R37, and the partition's second round four hold misses in R38.
+PARTITION_FINAL_SOURCE ?= 5_5_touchup
+TOP_FINAL_SOURCE       ?= 5_5_touchup
 
 define route_stages
 $(1)/5_1_grt.stamp: $(1)/4_cts.odb $(LAYOUT_LIB) constraints/$(2).flow.sdc flow/$(2)/setup.tcl \
@@ -226,6 +227,14 @@ $(1)/5_4_touchup.stamp: $(1)/5_3_eco.odb $(LAYOUT_LIB) constraints/$(2).flow.sdc
 # output is dated anew.
 $(1)/5_4_touchup.odb: $(1)/5_4_touchup.stamp
 	$$(call run_step,$(2),ECO_ROUND=2 BLOCK=$(2) $$(OPENROAD_RUN) flow/lib/eco.tcl)
+	@touch $$@
+
+$(1)/5_5_touchup.stamp: $(1)/5_4_touchup.odb $(LAYOUT_LIB) constraints/$(2).flow.sdc flow/$(2)/setup.tcl \
+    flow/lib/eco.tcl flow/lib/eco_clock.tcl FORCE
+	$$(stamp)
+
+$(1)/5_5_touchup.odb: $(1)/5_5_touchup.stamp
+	$$(call run_step,$(2),ECO_ROUND=3 BLOCK=$(2) $$(OPENROAD_RUN) flow/lib/eco.tcl)
 	@touch $$@
 
 $(1)/6_final.stamp: $(1)/$(5).odb $(LAYOUT_LIB) constraints/$(2).flow.sdc flow/$(2)/setup.tcl \

@@ -5,6 +5,7 @@
 
 source flow/lib/openroad.tcl
 
+set corner_code(typical) TT
 set corner $::env(CORNER)
 set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
 flow_read_lefs

@@ -19,8 +19,12 @@
 # 5_4_touchup) reads 5_3_eco.odb and mends only what is still missed on
 # its own extraction: pins over their slew limit, and setup or hold below
 # zero, to the small margins below and without repair_design, whose wire
-# estimates would change nets that meet their limits. A round that finds nothing to
-# mend copies its input. In run R37 the top's first round left one pin
+# estimates would change nets that meet their limits. Round 3 (stage
+# 5_5_touchup) does the same on 5_4_touchup.odb, because a touch-up's own
+# clock splits and hold buffers are repaired on estimates: in run R38 the
+# partition's round 2 split four leaf clock nets and left scan-in hold at
+# -5.3 ps at FF once they were routed. A round that finds nothing to mend
+# copies its input. In run R37 the top's first round left one pin
 # over the slew limit on its new routing (wire3122/A, 0.3326 ns at SS in
 # sign-off's electrical check): a BUFx2 that repair_design had put on an
 # unrouted net, whose routed wire it drove to a BUFx16f's input.
@@ -38,6 +42,7 @@ set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 switch -- $eco_round {
   1       { set eco_input 5_2_route; set eco_stage 5_3_eco }
   2       { set eco_input 5_3_eco;   set eco_stage 5_4_touchup }
+  3       { set eco_input 5_4_touchup; set eco_stage 5_5_touchup }
   default { error "eco: unknown ECO_ROUND $eco_round" }
 }
 
@@ -126,7 +131,7 @@ if {[info exists abstract_liberty(slow)]} {
 # buffers (+1.4% of cell area) and 4,003 nets to route again, against 358
 # buffers at 5 ps, so the hold margin stays at 5 ps now that the stage
 # leaves the clock nets alone (run R19).
-# The touch-up round repairs only a miss, to a small margin: in run R38
+# The touch-up rounds repair only a miss, to a small margin: in run R38
 # the partition's first round read +15.1 ps at SS on its estimate and
 # -12.9 ps once routed, on the reset tree from the rst_n port.
 set eco_setup_margin [expr {$eco_round == 1 ? 15 : 5}]
@@ -370,7 +375,10 @@ foreach inst [$block getInsts] {
 }
 
 eco_clock_slew_report before
-set split [eco_split_clock_nets [eco_slow_clock_pins [expr {$eco_clock_slew_limit - 5.0}]]]
+# The first round splits pins within 5 ps of the limit, the touch-up
+# rounds only pins over it.
+set split_limit [expr {$eco_round == 1 ? $eco_clock_slew_limit - 5.0 : $eco_clock_slew_limit}]
+set split [eco_split_clock_nets [eco_slow_clock_pins $split_limit]]
 puts "eco: $split leaf clock net(s) split"
 puts "eco: before [sta::max_slew_violation_count] pin(s) over their slew limit"
 if {$eco_round == 1} {
