@@ -567,11 +567,14 @@ ECO             ``flow/lib/eco.tcl``           ``5_3_eco.odb``   extraction, set
 ECO touch-up    ``flow/lib/eco.tcl``           ``5_4_touchup``   the ECO's second round
                 (``ECO_ROUND=2``)              ``.odb``          (``ECO_ROUND=2``): only what a fresh
                                                                  extraction of ``5_3_eco.odb`` still
-                                                                 misses, without margins; a copy of
-                                                                 its input where nothing is missed
+                                                                 misses, to 5 ps setup and 2 ps hold;
+                                                                 a copy of its input where nothing is
+                                                                 missed
+second touch-up ``flow/lib/eco.tcl``           ``5_5_touchup``   the same on ``5_4_touchup.odb``
+                (``ECO_ROUND=3``)              ``.odb``
 final           ``flow/lib/final.tcl``         ``6_final.*``     fill and decap of every threshold
                                                                  voltage, DEF, netlist, SPEF, final
-                                                                 reports, read from ``5_4_touchup``
+                                                                 reports, read from ``5_5_touchup``
 GDS             ``klayout`` in ``mk/flow.mk``  ``6_final.gds``   the DEF streamed with the cells' GDS
 =============== ============================== ================= ========================================
 
@@ -663,14 +666,24 @@ SS): ``repair_design`` had put a ``BUFx2`` on an unrouted net in front of a
 ``BUFx16f``, and once routed its wire made the slew. A second round of the
 same script (``ECO_ROUND=2``, stage ``5_4_touchup``) therefore extracts
 the ECO's database afresh and mends only what is still missed there:
-slow nets by the buffering above, and setup or hold only where slack is
-below zero, without margins and without ``repair_design``, whose wire
+register clock pins over the slew limit by the leaf split above, slow nets
+by the buffering above, and setup or hold only where slack is below zero,
+to margins of 5 ps and 2 ps, without ``repair_design``, whose wire
 estimates would change nets that meet their limits. Where nothing is
-missed it copies its input, as it did for the partition in R37.
+missed it copies its input, as it did for the partition in R37. A touch-up
+is itself judged on estimates: in R38 the partition's ECO read +15.1 ps
+of setup on its estimate and -12.9 ps once routed, and its first touch-up
+split four leaf clock nets for two pins at 60.4 ps, which left scan-in
+hold at -5.3 ps at FF once routed. A third round (``ECO_ROUND=3``, stage
+``5_5_touchup``) therefore repeats the touch-up on the second's database,
+and the final stage reads its result.
 
-The partition's timing views are
-written from its final database and SPEF, one session per corner (slow, typical, fast), without port drivers
-and without derates, since the top applies both to the whole path.
+The timing views of both levels (``flow/lib/abstract.tcl``) are written
+from the level's final database and SPEF, one session per corner (slow,
+typical, fast), without port drivers and without derates, since the level
+above applies both to the whole path. The partition's are the top's macro
+views, and the top's are hand-off views of the node, with its LEF
+abstract.
 
 8 Floorplan and scan targets
 ============================
