@@ -254,16 +254,16 @@ to ``2_floorplan_outline.rpt`` at each run.
 =============================== ============== ==============
 Item                            Plan           Current RTL
 =============================== ============== ==============
-cells after synthesis           23,000         58,951
+cells after synthesis           23,000         58,620
 scan flops                      4,000          8,735
-cell area after scan swap       --             8,295 um2
-repair allowance                --             498 um2 (6%)
+cell area after scan swap       --             8,249 um2
+repair allowance                --             495 um2 (6%)
 memory inputs carrying logic    362            346
 hold buffer allowance           106 um2        126 um2
 taps                            --             82 um2
 memories                        1,475 um2      1,475 um2
-core area at 52%                9,504 um2      20,145 um2
-outline (W x H)                 88 x 108 um    131.760 x 153.360 um
+core area at 52%                9,504 um2      20,052 um2
+outline (W x H)                 88 x 108 um    133.056 x 151.200 um
 =============================== ============== ==============
 
 The current RTL has 2.6 times the plan's cell count, mostly in the
@@ -383,9 +383,10 @@ u_partition2    MX          south-west
 u_partition3    R180        south-east
 =============== =========== ====================================
 
-With the current partition outline the side is 319.14 um and the arm
-55.62 um (310.50 and 52.16 um before the repair allowance, runs R04 to
-R24). The plan's 228 um die needs the partition to return to about
+With the current partition outline the side is 314.82 um and the arm
+48.708 um (run R38). On the RTL before commit 8b3cce5 they were 319.14 and
+55.62 um (R25 to R37), and 310.50 and 52.16 um before the repair
+allowance (R04 to R24). The plan's 228 um die needs the partition to return to about
 88 x 108 um.
 
 6.2 Route tables
@@ -572,6 +573,10 @@ ECO touch-up    ``flow/lib/eco.tcl``           ``5_4_touchup``   the ECO's secon
                                                                  missed
 second touch-up ``flow/lib/eco.tcl``           ``5_5_touchup``   the same on ``5_4_touchup.odb``
                 (``ECO_ROUND=3``)              ``.odb``
+port nets (top, ``flow/serchio_hn/``           ``5_6_ports.odb`` trial, not in the chain: port nets
+trial)          ``port_slew.tcl``                                still over the slew limit widened on
+                                                                 M6 and M7 and their output buffers
+                                                                 strengthened (``make ports-top``)
 final           ``flow/lib/final.tcl``         ``6_final.*``     fill and decap of every threshold
                                                                  voltage, DEF, netlist, SPEF, final
                                                                  reports, read from ``5_5_touchup``
@@ -677,6 +682,23 @@ split four leaf clock nets for two pins at 60.4 ps, which left scan-in
 hold at -5.3 ps at FF once routed. A third round (``ECO_ROUND=3``, stage
 ``5_5_touchup``) therefore repeats the touch-up on the second's database,
 and the final stage reads its result.
+
+The ECO rounds keep every port net and the cells on it, since a rerouted
+port net left an M6 pin unreached in R29. The top's west pins stand on M6
+over the western partitions, so their nets run about 140 um to the port
+buffers at the arm's west edge, and in R38 eleven of them ended over the
+320 ps slew limit at SS once routed (up to 372.3 ps at an input buffer,
+driven by the ports' ``BUFx4`` driving cell, and 342.0 ps at a ``BUFx2``
+output buffer). A trial stage for them (``flow/serchio_hn/port_slew.tcl``,
+``make ports-top``, stage ``5_6_ports``) gives each port net still over
+the limit a non-default rule of three times the minimum width on M6 and M7
+(double width is barred there, as for the H-tree), replaces its output
+buffer by a ``BUFx4f`` and routes those nets again in the router's
+incremental mode. Its one trial, on R38's routed top before the ECO, found
+the same eleven nets and resized seven buffers, but the router's first
+pass left 724 markers and its second still 639 at 40%, so the trial was
+stopped and the final stage does not read the stage. The wide wires over
+the dense M6 pin column are the first suspect.
 
 The timing views of both levels (``flow/lib/abstract.tcl``) are written
 from the level's final database and SPEF, one session per corner (slow,

@@ -7,7 +7,7 @@
 Serchio-HN integration notes
 ===============================
 
-Serchio-HN is delivered as a hard block of 319.14 x 319.14 um
+Serchio-HN is delivered as a hard block of 314.82 x 314.82 um
 (specification, section 7) for each memory-side mesh stop. It faces the
 router with its west edge, takes the configuration bus on its north edge and
 the scan ports on its south edge. Signals route up to M7 inside the block,
@@ -25,7 +25,7 @@ clock and power budgets in the specification.
 The request and response pins follow the router's pin order on the west
 edge, on M6, over the two western partitions. The groups are listed below
 from north to south. The clock pin stands at mid-height of the edge
-(y = 159.57 um from the south-west corner), in the mouth of the 11.88 um
+(y = 158.16 um from the south-west corner), in the mouth of the 11.88 um
 channel that carries the clock trunk.
 
 ====== ======================================================= =====
@@ -85,7 +85,7 @@ the route table stay writable while the node runs.
 
 The block assumes the chip's M9 bumps. Each rail has its bumps on a 40 um
 grid, and the two rails are offset by half a pitch (20 um), which gives about
-64 bumps per rail over the block. Sign-off feeds each bump into the block as
+62 bumps per rail over the block. Sign-off feeds each bump into the block as
 source points along the M9 straps under its pad. A bump plan with another
 pitch or offset needs a new IR run at the top.
 

@@ -278,34 +278,35 @@ path drives (346 inputs). The repair allowance is 6% of the scan netlist's
 cell area: without it the partition filled 54.7% of its core at global
 routing (run R14), its cell area having grown by 7.7% from the floorplan,
 of which the hold allowance covers 1.5 points. The content at
-``WINDOW_DEPTH`` 8 (runs R03 and R25) is listed below.
+``WINDOW_DEPTH`` 8 (run R38, on the RTL of commit 8b3cce5) is listed below.
 
 ==================================================== ============
 Content                                              Area (um2)
 ==================================================== ============
 lock-bank macros, 4 x 8.36 x 33.60                   1,123.6
 waiter-pool macro, 8.36 x 42.00                      351.1
-standard cells after the scan swap, 58,951 cells     8,294.5
-repair allowance, 6% of the cells                    497.7
-taps                                                 82.4
+standard cells after the scan swap, 58,620 cells     8,249.0
+repair allowance, 6% of the cells                    494.9
+taps                                                 82.1
 hold allowance, 346 inputs x 5 x 0.073               126.1
-total                                                10,475.4
+total                                                10,426.8
 ==================================================== ============
 
-At 52% the outline needs 10,475.4 / 0.52 = 20,145 um2. The die is square,
+At 52% the outline needs 10,426.8 / 0.52 = 20,052 um2. The die is square,
 so twice the partition width plus the vertical arm (A) equals twice the
 height plus the horizontal channel (C). The height therefore exceeds the
-width by (A - C) / 2 = (52 - 12) / 2 = 20 um, and W x (W + 20) = 20,145
-gives W = 132.3 um and H = 152.3 um.
+width by (A - C) / 2 = (52 - 12) / 2 = 20 um, and W x (W + 20) = 20,052
+gives W = 132.0 um and H = 152.0 um.
 
 The outline is then rounded to the grids: the height to a multiple of
 2.16 um (rows of 0.27 um and M4 pitches of 0.048 um) and the width, for the
 core area, to a multiple of 0.432 um (placement sites of 0.054 um and the
-M3 and M5 pitches). The outline is 131.760 x 153.360 um (run R25). The
-partition fills 48.7% of it at global placement and 52.3% at global
-routing (R25). Without the repair allowance the outline was 129.168 x
-149.040 um (R03 to R24), and the partition filled 51.0% of it at global
-placement and 54.7% at global routing (R14).
+M3 and M5 pitches). The outline is 133.056 x 151.200 um (run R38). The
+partition fills 48.8% of it at global placement and 52.3% at global
+routing (R38). On the RTL before commit 8b3cce5 the outline was
+131.760 x 153.360 um (R25 to R37). Without the repair allowance it was
+129.168 x 149.040 um (R03 to R24), and the partition filled 51.0% of it at
+global placement and 54.7% at global routing (R14).
 
 The plan estimated 23,000 cells (3,072 um2) and an outline of about
 88 x 108 um. The partition is 2.5 times that estimate at the smallest
@@ -319,10 +320,11 @@ that of an unmirrored copy.
 7.2 Die and cross
 -----------------
 
-The die follows from the outline: 2 x 153.360 um plus a horizontal channel
-of 11.88 um and the core margins of 0.27 um gives a side of 319.14 um, and
-the vertical arm takes the 55.62 um that 2 x 131.760 um leave. With the
-outline of R03 to R24 the side was 310.5 um and the arm 52.164 um. The partitions stand in
+The die follows from the outline: 2 x 151.200 um plus a horizontal channel
+of 11.88 um and the core margins of 0.27 um gives a side of 314.82 um, and
+the vertical arm takes the 48.708 um that 2 x 133.056 um leave. With the
+outline of R25 to R37 the side was 319.14 um and the arm 55.62 um, and
+with that of R03 to R24 310.5 um and 52.164 um. The partitions stand in
 a 2x2 arrangement around this cross. The horizontal arm is a plain channel
 that carries the clock trunk. The vertical arm holds all of the top's logic
 along its length. A route-table pair across it, two 16.72 um macros facing
@@ -360,7 +362,7 @@ fake macros have all their signal pins on M4 along one side edge, and each
 macro stands upright (R0 or MY). The four lock banks form two facing pairs
 (MY and R0) around pin channels at least 12 um wide, and the pool turns its
 pins east. The row takes 2 x (2 x 8.36 + 12) + 8.36 = 65.8 um of the
-131.760 um width. Soft blockages at the channel mouths keep room for hold
+133.056 um width. Soft blockages at the channel mouths keep room for hold
 buffers.
 
 7.4 Pins and layers
@@ -434,7 +436,7 @@ seen by neither level's check (section 14).
 
 The node is fed from the chip's M9 bumps. Each rail has its bumps on a 40 um
 grid, and the two rails are offset by half a pitch (20 um) in both
-directions. The 319.14 um die holds about 64 bumps per rail. Each bump is
+directions. The 314.82 um die holds about 62 bumps per rail. Each bump is
 given to sign-off as source points along the M9 straps under its pad.
 
 9.3 SRAM power
@@ -565,8 +567,10 @@ implemented again at both levels in run R38.
 
 The outline that follows from 52% partition utilization (section 7) is a
 die of 319.14 x 319.14 um, or 101,850 um2, with partitions of 131.760 x
-153.360 um. It is the die area against which the layout is held from the
-freeze on. The first derivation, without the repair allowance, gave
+153.360 um. It is the die area against which the layout was held from the
+freeze on. On the RTL of commit 8b3cce5 the same derivation gives
+314.82 x 314.82 um, or 99,112 um2, with partitions of 133.056 x
+151.200 um (R38). The first derivation, without the repair allowance, gave
 310.5 x 310.5 um (96,410 um2) with partitions of 129.168 x 149.040 um;
 those partitions filled 54.7% of their core at global routing (run R14),
 and the allowance was added to meet 52% (R25).
