@@ -57,6 +57,8 @@ R35   lock_partition global route     8      0.0        0            --      -- 
 R36   lock_partition detailed route   8      +0.4       0            --      --         0      9,029        r35_r36_partition_tree_trials.rst
 R37   lock_partition final (GDS)      8      +6.2       0            +4.7    0          0      8,972        r37_clean_make_signoff.rst
 R37   serchio_hn     final (GDS)      8      +32.7      0            +5.0    0          0      3,566        r37_clean_make_signoff.rst
+R38   lock_partition final (GDS)      8      +9.9       0            +2.3    0          0      8,961        r38_rtl_repairs_make_signoff.rst
+R38   serchio_hn     final (GDS)      8      +29.5      0            +4.7    39         1      3,566        r38_rtl_repairs_make_signoff.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -95,4 +97,7 @@ database (setup at SS, hold at FF). R34's come from both levels' whole sign-off
 runs, as R32's. R35's and R36's slacks and areas come from the global
 route stage's own report, and R36's DRC count from its detailed router. R37's come
 from both levels' whole sign-off runs of its second pass (setup at SS, hold at
-FF); its overflows are the ECO's global route of the changed nets.
+FF); its overflows are the ECO's global route of the changed nets. R38's
+come from both levels' whole sign-off runs (setup at SS, hold at FF); its
+overflows are the ECO's global route of the changed nets, and the top's
+DRC count is sign-off's routing check.

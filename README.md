@@ -10,40 +10,45 @@ links. It is written in SystemVerilog and implemented in ASAP7 at 850 MHz as
 a top level, `serchio_hn`, with four copies of the hardened partition
 `lock_partition`.
 
-Both levels' whole sign-off runs end in SIGNOFF PASS, with the own checks passing, in run R37: a `make signoff` from a clean clone on commit daba52a, then a second pass in the same clone on commit 517edfe, which reran both levels' ECO stages and everything after them. The RTL is frozen at commit 7abdb24.
+The design is not signed off. In run R38, the rebuild of both levels after the RTL repairs of commit 8b3cce5, the partition's whole sign-off run ends in SIGNOFF PASS and the top's in SIGNOFF FAIL on three checks: electrical (11 west-edge port-net pins over the slew limit), clocks (port register skew 72.1 ps against 58.8 ps) and routing (one M6 spacing marker). Each is listed in `signoff/pending`. The previous build, R37 on the RTL before 8b3cce5, had both levels in SIGNOFF PASS. The RTL was frozen at commit 7abdb24 and has changed once since, at 8b3cce5 (specification, section 13).
 
 ### Where the figures come from
 
-**R37** is the latest `make signoff THREADS=12`, run in a fresh clone
-with an empty build folder (`runs/r37_clean_make_signoff.rst`). Its first
-pass, on commit daba52a, took 2.9 hours (R28: 5.6): the partition's new
-tree stage routed clean in 17 minutes and its ECO took 15. The partition
-ended in SIGNOFF PASS; the top in SIGNOFF FAIL on one pin over the slew
-limit (`wire3122/A`, 0.3326 ns at SS), which the top's ECO had left on its
-own new routing. Commit 517edfe adds the ECO's touch-up round (stage
-`5_4_touchup`), and a second pass of the same target in the same clone
-(92 minutes, both ECO stages and all after them rerun) ended with:
+**R38** (`runs/r38_rtl_repairs_make_signoff.rst`) is the latest
+`make signoff THREADS=12`, run in a fresh clone with an empty build folder
+after the RTL change of commit 8b3cce5 (the AHB-Lite port in reset and the
+pool write gate). It began on 8b3cce5 and stopped twice in the partition's
+ECO chain; the clone was brought forward each time (to 6cadcee, then to
+0994ada), and make reran only the stages whose inputs had changed, from
+the partition's ECO on. Commit 0994ada adds a second touch-up round
+(stage `5_5_touchup`), which the final stage now reads: the first touch-up
+had split a leaf clock net and left scan-in hold at -5.3 ps at FF once
+routed.
 
-- **Partition**: SIGNOFF PASS, 26 passed (setup +6.2 ps at SS, hold
-  +4.7 ps at FF, no slew miss; DRC, LVS, IR drop 0.170%, equivalence,
-  gate-level simulation, bench, coverage and mutants among them). Its
-  touch-up round found nothing to mend and copied its input.
-- **Top** (on the partition's views): SIGNOFF PASS, 28 passed (setup
-  +32.7 ps at SS, hold +5.0 ps at FF, no slew miss, IR drop 0.914%,
-  levels, DRC and LVS among them). Its touch-up round buffered the one
-  slow net.
+- **Partition**: SIGNOFF PASS, 26 passed (setup +9.9 ps at SS, hold
+  +2.3 ps at FF, no slew miss; DRC, LVS, IR drop 0.150%, equivalence,
+  gate-level simulation, bench with the new runs, coverage and mutants
+  among them).
+- **Top** (on the partition's views): SIGNOFF FAIL, 25 passed, with
+  electrical, clocks and routing failed (section Status); setup +29.5 ps
+  at SS, hold +4.7 ps at FF, IR drop 0.836%, and DRC, LVS, levels,
+  equivalence, bench, coverage and mutants among the checks passed.
 - **Own checks**: all passed. Flat timing met in both modes at all three
-  corners (func setup +6.2 ps at SS, hold +4.7 ps at FF), the clock report
-  met every limit (SS insertion 471.4 ps, skew 85.1 ps, tap spread 1.8 ps),
+  corners (func setup +9.9 ps at SS, hold +2.3 ps at FF), the clock report
+  met every limit (SS insertion 476.1 ps, skew 88.9 ps, tap spread 1.5 ps),
   and so did the target checks, the scan shift through 20 chains and the
-  reset simulation.
+  reset simulation. `make views` built the node's LEF abstract and its
+  Liberty at SS, TT and FF for the first time.
 
-Lock is not applicable in a clone, which holds no lock folder beside it;
-`signoff lock` passes in the repository. The commits after 517edfe change
-no figure: 0452a40 dates the touch-up round's copy anew, so that make does
-not run it twice; b2d3352 changes only the failure cases of the target
-checks (`make targets-fails` then passed on R37's views); the rest are
-records, pictures and notes.
+The commits after 0994ada change no input of a stage in the chain: they
+add the trial stage `5_6_ports`, which the final stage does not read, and
+change documents, records and the pending list. Lock is not applicable in
+a clone; `signoff lock` passes in the repository.
+
+**R37** (`runs/r37_clean_make_signoff.rst`) was the previous clean run, on
+the RTL before 8b3cce5 (commit daba52a, then 517edfe for a second pass
+from the ECO stages): both levels in SIGNOFF PASS, partition setup
++6.2 ps and hold +4.7 ps, top setup +32.7 ps and hold +5.0 ps.
 
 **R34** (`runs/r34_make_signoff_partition_closed.rst`) was the first
 `make signoff` with both levels signed off, on a build folder reused from
@@ -109,14 +114,14 @@ The placed partition is in `doc/pictures/lock_partition_placed.png`.
 
 ![Routed partition: lock banks and pool along the north edge, units highlighted](doc/pictures/lock_partition_routed.png)
 
-The routed partition of run R37, after its ECO stage and touch-up round (made by `make picture-partition-routed`):
+The routed partition of run R38, after its ECO stage and two touch-up rounds (made by `make picture-partition-routed`):
 the four lock banks and the waiter pool in one row along the north edge,
 the ports on the east edge, and the units in their highlight colours, with
 signal and clock wiring.
 
 ![Routed top level: partition copies as blocks, the arm's logic and route tables, west pins over the partitions](doc/pictures/serchio_hn_routed.png)
 
-The routed top level of run R37 (made by `make picture-top-routed`): the
+The routed top level of run R38 (made by `make picture-top-routed`): the
 four partition copies drawn as their abstracts, the route-table pairs at
 the ends of the arm, the top's logic in its middle, the clock trunk in the
 horizontal channel, and the west pins' M6 wiring over the western copies.
@@ -129,53 +134,57 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| fabric clock, setup | 1.176 ns, no negative slack after routing | partition +6.2 ps at SS; top +32.7 ps at SS; flat +6.2 ps at SS (met) | R37 sign-off runs and flat timing |
-| scan shift | 100 MHz | flat setup +1,427.1 ps at SS, hold +4.7 ps at FF (met); partition and top met in sign-off's shift mode | R37 flat timing and sign-off runs |
+| fabric clock, setup | 1.176 ns, no negative slack after routing | partition +9.9 ps at SS; top +29.5 ps ps at SS; flat +9.9 ps at SS (met) | R38 sign-off runs and flat timing |
+| scan shift | 100 MHz | flat setup +3,432.0 ps at SS, hold +2.3 ps at FF (met); partition and top met in sign-off's shift mode | R38 flat timing and sign-off runs |
 | uncertainty | 35 ps setup, 10 ps hold | in every mode's SDC | early sign-off, bd70902 |
 | request and response budgets | 470 ps outside | constrained at the mean clock arrival (rst_n from the ideal edge) | early sign-off, bd70902 |
 | AHB-Lite budget | 647 ps outside | constrained at the mean clock arrival | early sign-off, bd70902 |
 | partition budgets | 50% of the period outside | 588 ps in the partition's configuration | early sign-off, bd70902 |
-| insertion delay | at most 595 ps | 471.4 ps at SS, 374.3 at TT, 322.7 at FF (met) | clock report R37 |
-| skew | at most 100 ps | 85.1 ps at SS, 78.3 at TT, 84.5 at FF (met; 136.1 ps in R11) | clock report R37 |
-| tap spread | at most 20 ps | 1.8 ps at SS, 1.7 at TT, 1.6 at FF | clock report R37 |
-| hold | met at FF | partition +4.7 ps at FF (met in both modes at every corner); top +5.0 ps at FF (met); flat +4.7 ps at FF (met) | R37 sign-off runs and flat timing |
-| hold buffers | under 10% of cell area | 3.55% of the partition's cell area (4,373 buffers), 2.01% of the top's (982) | make check-targets, R37 |
-| SLVT share | at most 28% of cells | 18.08% of the partition's cells, 16.01% of the top's | make check-targets, R37 |
-| partition utilization | 52% | 52.30% of the core on the final database (met; 54.7% in R14) | make check-targets, R37 |
-| plain channels | at most 12 um | 11.88 um horizontal channel; the four route-table SRAMs clear of the partitions' port band | make check-targets, R37 |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.170% with ideal supplies at its M5 pins; top 0.914% over its M9 pins | R37 whole sign-off runs |
-| two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, d997161 |
-| two requests per cycle, one hot word | 2.0 | 2.000 (hot_word_rate) | bench workload, d997161 |
-| uncontended acquire latency | at most 12 cycles | 11 | bench workload, d997161 |
-| rates at WINDOW_DEPTH 16 and 24 | 2.0 | 2.000 and 2.000 at both | make bench-depths, d997161 |
-| size | about 106,000 cells, 24 SRAMs | 278,985 placed cells (4 x 63,650 + 24,385, taps and fill aside), 24 SRAMs; sign-off's count over both levels 229,821 cells with buffers and ties aside (partition 52,441) | R37 whole sign-off runs |
-| die | square, from 52% partition utilization | 319.14 x 319.14 um (101,850 um2), partitions 131.760 x 153.360 um, with the repair allowance; routed in R28, R32, R34 and R37 | specification, section 7; R25, R28, R32, R34, R37 |
+| insertion delay | at most 595 ps | 476.1 ps at SS, 371.0 at TT, 309.7 at FF (met) | clock report R38 |
+| skew | at most 100 ps | 88.9 ps at SS, 81.2 at TT, 76.3 at FF (met) | clock report R38 |
+| tap spread | at most 20 ps | 1.5 ps at SS, 1.4 at TT, 1.4 at FF | clock report R38 |
+| port register skew (sign-off's clocks check) | at most 58.8 ps | partition met; top 72.1 ps at SS and 64.1 ps at TT, 21 of 455 port registers over (missed; R37 met) | R38 top sign-off run |
+| hold | met at FF | partition +2.3 ps at FF (met in both modes at every corner); top +4.7 ps ps at FF; flat +2.3 ps at FF (met) | R38 sign-off runs and flat timing |
+| slew | 0.32 ns at SS | partition met; top 11 pins over on west-edge port nets, worst 0.3723 ns (missed; R37 met) | R38 sign-off runs |
+| hold buffers | under 10% of cell area | 3.47% of the partition's cell area (4,265 buffers), 2.06% of the top's (1,006) | make check-targets, R38 |
+| SLVT share | at most 28% of cells | 18.28% of the partition's cells, 21.10% of the top's | make check-targets, R38 |
+| partition utilization | 52% | 52.48% of the core on the final database (met) | make check-targets, R38 |
+| plain channels | at most 12 um | 11.88 um horizontal channel; the four route-table SRAMs clear of the partitions' port band | make check-targets, R38 |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.150% with ideal supplies at its M5 pins; top 0.836% (VSS) over its M9 pins | R38 whole sign-off runs |
+| two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, 2285f87 |
+| two requests per cycle, one hot word | 2.0 | 2.000 (hot_word_rate) | bench workload, 2285f87 |
+| two requests per cycle once every READ_ACQUIRE to a held word is answered RETRY | 2.0 | 2.000 (retry_accept_rate; 1.333 before 8b3cce5) | bench retry_rate, 2285f87 |
+| uncontended acquire latency | at most 12 cycles | 11 | bench workload, 2285f87 |
+| rates at WINDOW_DEPTH 16 and 24 | 2.0 | 2.000 and 2.000 at both; retry_accept_rate 2.000 at 24 | make bench-depths, 2285f87 |
+| size | about 106,000 cells, 24 SRAMs | 278,700 placed cells (4 x 63,469 + 24,824, taps and fill aside), 24 SRAMs; sign-off's count over both levels 229,038 cells with buffers and ties aside (partition 52,169) | R38 whole sign-off runs and make check-targets |
+| die | square, from 52% partition utilization | 314.82 x 314.82 um (99,112 um2), partitions 133.056 x 151.200 um, with the repair allowance (319.14 um on the RTL before 8b3cce5, R25 to R37) | specification, section 7; R38 |
 
 ## Status
 
 Closed:
 
 - Interface specification, specification, integration notes and review table (`doc/`).
-- Murphi models of the lock protocol and the partition pipeline; `make model` passes and finds each of the plan's three known faults in its plan variant.
-- Full RTL of both levels at `WINDOW_DEPTH` 8, the accepted depth nearest the planned size, frozen at 7abdb24 (specification, section 13).
-- Self-checking testbench with twelve runs (19 to 23 s together); every run passes on the RTL, and sign-off's bench, mutants and coverage checks pass at both levels (top 26 of 30 mutants, partition 30 of 30 and 18 of 20 control mutants, 100% of lines and branches at both levels).
+- Murphi models of the lock protocol and the partition pipeline; `make model` passes and finds each of the plan's three known faults in its plan variant, and the pool write queue overflow when the bound on a step's writes leaves out the entries freed before its update (run short_bound).
+- Full RTL of both levels at `WINDOW_DEPTH` 8, the accepted depth nearest the planned size, frozen at 7abdb24 and changed once since, at 8b3cce5, for the AHB-Lite port's transfers in reset and the pool write gate (specification, section 13).
+- Self-checking testbench with fourteen tests in twelve runs (about 25 s together); every run passes on the RTL, and sign-off's bench, mutants and coverage checks pass at both levels (top 26 of 30 mutants, partition 30 of 30 and 18 of 20 control mutants, 100% of lines and branches at both levels). ahb_reset and retry_rate failed on the RTL before 8b3cce5 (19 transfers ended OKAY without their effect; 1.333 requests per cycle once every READ_ACQUIRE was answered RETRY) and pass on it (2.000 per cycle at `WINDOW_DEPTH` 8 and 24).
 - Constraints of both modes; sign-off's early run passes lock, sdc, constrained and exceptions at both levels (partition again on R14's placement).
 - Scan swapped and stitched by location (4 chains per partition, 4 at the top, 20 chain ports); the gate-level shift simulation passes on every chain of the placed netlists, and no control output is unknown after reset.
 - The top's scripted H-tree on M6 and M7, with the four taps within 0.4 ps of each other at placement.
 - Memory placement on the routing tracks at both levels (pin edges on M5 tracks, pin stubs on M4 tracks), checked by the floorplan check (R08, R10).
-- Both levels routed and streamed to GDS (R10, R11), with their whole sign-off runs, the hand-off views (`make views`), flat timing of both levels in both modes at three corners, and the clock report (tap spread 0.5 ps, insertion 524.6 ps).
+- Both levels routed and streamed to GDS, with their whole sign-off runs, the hand-off views (`make views`, which now include the node's LEF abstract and Liberty at SS, TT and FF, built for the first time in R38), flat timing of both levels in both modes at three corners, and the clock report.
 - The memory row's wall found and answered in the flow (R12): memory clock gates beside their pins, and repair at global routing on the router's parasitics, which took the partition from -259.6 ps to 0.0 ps there (R14) where R10's placement estimates had read -6.6 ps.
 - Top pins clear of the M6 straps (0 of 362 west pins within spacing of a strap, against 52 in R11's floorplan), the H-tree at triple width, port buffers and tie fanout repair; the top trial routed with no marker (R13).
 - Shift mode: the 232 endpoints per partition copy that flat timing reports unconstrained are the walk registers' D pins, fed only by the pool, whose clock test mode holds off; with `scan_en` at 1 they capture `SI`, which is timed (`doc/implementation.rst`, section 9); flat timing counts them as known only when they are its whole list (failure case `flat_shift_unclocked`).
-- Both levels meet setup, hold and every slew limit in their whole sign-off runs with the ECO stage and its touch-up round in the chain, every other check of both runs passes, and flat timing of both levels meets setup and hold in both modes at all three corners (R34, and R37 from a clean clone).
-- `make signoff` ends with both levels in SIGNOFF PASS and every own check passing (R37: clean first pass on daba52a, second pass on 517edfe in the same clone from the ECO stages on).
+- The partition meets setup, hold and every slew limit in its whole sign-off run with the ECO stage and its two touch-up rounds in the chain, and every other check of its run passes (R38, SIGNOFF PASS). Flat timing of both levels meets setup and hold in both modes at all three corners, and every own check passes (R38).
+- On the RTL before 8b3cce5, `make signoff` ended with both levels in SIGNOFF PASS and every own check passing (R37).
 
 Open, each listed in `signoff/pending` where it is a miss:
 
 - The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
 - Mutants: the top's mutants check catches 26 of 30 and the partition's 30 of 30 and 18 of 20 (phases (e) to (g) of walk_hazards were written for three partition survivors). The six left are written up in the verification notes, section 7: three that no input reaches (a statistics counter's bit 30, the partition initialiser's done flag at the top, a ready-entry clock gate enable) and three that change only the timing of walk steps, on which the interface specification sets no bound (two window acquire counters and the pool read pointer).
-- Size: the partition has 52,441 cells with buffers and ties aside and 63,650 placed (R37), 2.3 and 2.8 times its planned 23,000, at the smallest accepted window depth, and the die is 319.14 um (routed in R28, R32, R34 and R37) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
+- The top's sign-off run on R38 fails three checks, each a row in `signoff/pending`: electrical (11 pins over the 0.32 ns slew limit at SS, all on west-edge port nets that the ECO rounds keep, worst `input2866/A` at 0.3723 ns), clocks (port register skew 72.1 ps at SS against 58.8 ps, 21 of 455 port registers over) and routing (one M6 spacing marker between the clock trunk's drive net and `net5265` at (134.008, 158.176) um). R37, on the 319.14 um die, met all three; the RTL change gave a smaller partition outline and a 314.82 um die (R38). A trial stage for the port nets (`make ports-top`, `flow/serchio_hn/port_slew.tcl`: three-times-wide M6 and M7 wires and `BUFx4f` output buffers) left 724 markers after its first route pass and is not in the chain. The skew and the marker are not yet analysed.
+- Size: the partition has 52,169 cells with buffers and ties aside and 63,469 placed (R38), 2.3 and 2.8 times its planned 23,000, at the smallest accepted window depth, and the die is 314.82 um (R38) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 
 ## Using the repository
@@ -183,11 +192,12 @@ Open, each listed in `signoff/pending` where it is a miss:
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs: sign-off's function checks (lock, design, bench, mutants, coverage) of both levels, the bench at other window depths, the partition flow through global placement, the floorplan check and the early sign-off runs |
-| `make bench` | the twelve testbench runs on Verilator, logs in `build/bench/logs` |
-| `make bench-depths` | the workload run at `WINDOW_DEPTH` 16 and 24 |
+| `make bench` | the twelve testbench runs (fourteen tests) on Verilator, logs in `build/bench/logs` |
+| `make bench-depths` | the workload run at `WINDOW_DEPTH` 16 and 24, and the retry_rate run at 24 |
 | `make model` | the Murphi models (needs Debian's `rumur`), outside CI |
-| `make final-partition`, `make final-top` | each level through routing, its ECO stage (`make eco-partition`, `make eco-top`), the ECO's touch-up round (`make touchup-partition`, `make touchup-top`) and GDS; `PARTITION_FINAL_SOURCE=5_2_route` or `TOP_FINAL_SOURCE=5_2_route` leaves a level's ECO out, and `ECO_RESUME=1` in the environment restarts a stopped ECO at its detailed route |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlists, SPEF, SDC and the clock report |
+| `make final-partition`, `make final-top` | each level through routing, its ECO stage (`make eco-partition`, `make eco-top`), the ECO's two touch-up rounds (`make touchup-partition`, `make touchup-top`) and GDS; `PARTITION_FINAL_SOURCE=5_2_route` or `TOP_FINAL_SOURCE=5_2_route` leaves a level's ECO out, and `ECO_RESUME=1` in the environment restarts a stopped ECO at its detailed route |
+| `make ports-top` | the trial stage for the top's slow port nets (`5_6_ports`), which the final stage does not read |
+| `make views` | the hand-off views of each level in `build/views/lock_partition` and `build/views/serchio_hn`: GDS, LEF abstract, Liberty at SS, TT and FF, the routed netlist, one SPEF and the SDC files, and for the node also the clock reports and flat timing status reports at SS, TT and FF (integration notes, section 6) |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level and the project's own checks; takes hours |
 | `make scan-shift`, `make xprop` | the gate-level scan shift and reset simulations (Icarus) |
 | `make flat-timing`, `make clock-report`, `make check-targets` | flat timing of both levels, the clock report and the targets that sign-off does not measure |
