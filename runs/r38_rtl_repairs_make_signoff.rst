@@ -176,8 +176,14 @@ the minimum width on M6 and M7, resized seven output buffers to
 ``BUFx4f`` and routed the 18 nets again. The router's first pass over the
 die left 724 markers and its second still 639 at 40%, so the trial was
 stopped and the stage is not in the chain. The wide wires beside the dense
-M6 pin column are the first suspect. The port register skew and the M6
-marker, where the clock trunk enters the arm beside the clock pin, were not
+M6 pin column are the first suspect.
+
+The flat clock report shows where the port skew comes from: the latest
+sinks of the whole node are ``u_ingress0``'s capture registers, at 475.2 to
+476.1 ps at SS, while that ingress's own storage registers are the
+earliest, at 387.2 ps. The capture registers therefore sit on a late
+branch of the top's tree. Why the tree stage put them there, and the M6
+marker where the clock trunk enters the arm beside the clock pin, were not
 analysed in this session.
 
 Not run: the trial stage to its end, and any sign-off run on a top with it.
