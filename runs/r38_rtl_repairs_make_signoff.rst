@@ -186,4 +186,9 @@ branch of the top's tree. Why the tree stage put them there, and the M6
 marker where the clock trunk enters the arm beside the clock pin, were not
 analysed in this session.
 
+With the three rows added to ``signoff/pending``, a run of the top's
+electrical, clocks and routing checks alone (``--only``) on R38's views
+read each as open (``SIGNOFF PARTIAL``, open: routing, clocks,
+electrical), so each row covers exactly its miss.
+
 Not run: the trial stage to its end, and any sign-off run on a top with it.
