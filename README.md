@@ -185,6 +185,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 - Mutants: the top's mutants check catches 26 of 30 and the partition's 30 of 30 and 18 of 20 (phases (e) to (g) of walk_hazards were written for three partition survivors). The six left are written up in the verification notes, section 7: three that no input reaches (a statistics counter's bit 30, the partition initialiser's done flag at the top, a ready-entry clock gate enable) and three that change only the timing of walk steps, on which the interface specification sets no bound (two window acquire counters and the pool read pointer).
 - The top's sign-off run on R38 fails three checks, each a row in `signoff/pending`: electrical (11 pins over the 0.32 ns slew limit at SS, all on west-edge port nets that the ECO rounds keep, worst `input2866/A` at 0.3723 ns), clocks (port register skew 72.1 ps at SS against 58.8 ps, 21 of 455 port registers over) and routing (one M6 spacing marker between the clock trunk's drive net and `net5265` at (134.008, 158.176) um). R37, on the 319.14 um die, met all three; the RTL change gave a smaller partition outline and a 314.82 um die (R38). A trial stage for the port nets (`make ports-top`, `flow/serchio_hn/port_slew.tcl`: three-times-wide M6 and M7 wires and `BUFx4f` output buffers) left 724 markers after its first route pass and is not in the chain. The skew and the marker are not yet analysed.
 - Size: the partition has 52,169 cells with buffers and ties aside and 63,469 placed (R38), 2.3 and 2.8 times its planned 23,000, at the smallest accepted window depth, and the die is 314.82 um (R38) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
+- The touch-up rounds number their clock-split buffers after the first round's in `flow/lib/eco.tcl`, where `clock_split_drivers` in `flow/lib/eco_clock.tcl` should skip taken names itself; that file is an input of the partition's clock tree stage, so the move waits for the next change to that stage.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 
 ## Using the repository
@@ -204,7 +205,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 | `make check-floorplan` | the floorplan and scan target check on the placed partition |
 | `make clock-leaf-slew` | register clock-pin slews at TT on the global router's parasitics of the partition's clock tree stage (a report) |
 
-On a clean clone with an empty `HOME`, `.ci/run` (which calls `make test`) ended with `test: 5 passed, 0 failed` at commit e47f581 in about 28 minutes, and passed again at commit e822d40 in 1,709 s.
+On a clean clone with an empty `HOME`, `.ci/run` (which calls `make test`) ended with `test: 5 passed, 0 failed` at commit e47f581 in about 28 minutes, passed again at commit e822d40 in 1,709 s, and at commit e812a6d in about 27 minutes.
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed. Every stage reruns when the content of its inputs changes.
