@@ -395,7 +395,22 @@ puts "eco: after buffering slow nets [sta::max_slew_violation_count] pin(s) over
 # driver, read 217.7 ps once routed, so setup went from +15.9 ps in the
 # stage's estimate to -23.4 ps at SS on the new routing. Setup is repaired
 # by sizing and threshold-voltage swaps alone.
+#
+# On a database where every net has wires, repair_timing takes the
+# parasitics of the nets it changes from the global router, and OpenROAD
+# 26Q2 then stops with signal 11 at the first changed master, in the
+# router's database callback (GlobalRouter::addDirtyNet), unless the
+# global router has been set up in the session. The top of run R40 so
+# stopped at its first threshold-voltage swap, and the partition at its
+# first swap when the same repair ran without the clock splits and slew
+# buffers ahead of it. A global route of the routed database routes no net
+# and sets the router up, in 2 s at the top. Hold repair, which added
+# buffers only in runs R38 and R40, ran on routed databases without it.
 if {$eco_round == 1 || [sta::worst_slack_cmd max] < 0} {
+  if {[design_is_routed]} {
+    global_route -allow_congestion
+    puts "eco: every net has wires; global router set up for the setup repair"
+  }
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap \
     -skip_gate_cloning -skip_buffering
 }
