@@ -159,18 +159,6 @@ flow_read_sdc $design_sdc
 
 set block [ord::get_db_block]
 
-# The top's flow SDC gives input ports a 25 ps hold margin, which guards
-# the estimates of the stages before routing. On the routed database the
-# stage times the ports against sign-off's budget, a minimum input delay
-# of 0 from the mean clock arrival as in the mode SDCs: with the margin,
-# the trial top of run R29 read port hold 25 ps worse than sign-off did
-# and repaired ports that sign-off had passed.
-if {[info exists ::input_hold_margin] && $::input_hold_margin != 0} {
-  set_input_delay {*}[at_mean_arrival clk] -min 0 \
-    [get_ports -filter "direction == input && name != clk && name != rst_n" *]
-  puts "eco: input ports timed without the flow's $::input_hold_margin ps hold margin"
-}
-
 # Nets on the block's ports keep their wires, and so do the cells on them.
 # In run R29 the stage's first detailed route ended in DRT-0206: the
 # router's connectivity check found one input port's M6 pin not reached
@@ -206,9 +194,27 @@ proc eco_session {step log args} {
   return [catch {exec {*}$command > $log 2>@1} message]
 }
 
+# The SDC times the ports from the clock pin of the register whose
+# arrival lies nearest the mean (at_mean_arrival), chosen when the SDC is
+# read, and sign-off chooses it on its extraction. The SDC is therefore
+# read again once the extraction is in. Chosen before it, the top's pin
+# in run R41 arrived about 5 ps later at FF than the one chosen on it.
+#
+# The top's flow SDC gives input ports a 25 ps hold margin, which guards
+# the estimates of the stages before routing. On the routed database the
+# stage times the ports against sign-off's budget, a minimum input delay
+# of 0 from the mean clock arrival as in the mode SDCs: with the margin,
+# the trial top of run R29 read port hold 25 ps worse than sign-off did
+# and repaired ports that sign-off had passed.
 proc eco_read_spef {path} {
   foreach corner $::eco_corners {
     read_spef -corner $corner $path
+  }
+  flow_read_sdc $::design_sdc
+  if {[info exists ::input_hold_margin] && $::input_hold_margin != 0} {
+    set_input_delay {*}[at_mean_arrival clk] -min 0 \
+      [get_ports -filter "direction == input && name != clk && name != rst_n" *]
+    puts "eco: input ports timed without the flow's $::input_hold_margin ps hold margin"
   }
 }
 
