@@ -646,7 +646,12 @@ database found a point for every pin.
 The resizer warns that it has no estimated parasitics (EST-0027) and
 judges the nets that it changes on wire-load models until they are
 routed, so its figures after repair are estimates; the stage's own report
-after routing comes from a fresh extraction. ``ECO_RESUME=1`` starts the
+after routing comes from a fresh extraction. On a database where every
+net has wires, ``repair_timing`` takes the changed nets' parasitics from
+the global router instead, so the stage first runs a global route that
+routes no net and sets the router up: without it, OpenROAD stopped with
+signal 11 in the router's database callback at the first change of a
+cell's master (R40's top). ``ECO_RESUME=1`` starts the
 stage again at the detailed route of the globally routed database that an
 earlier run left.
 
@@ -678,7 +683,12 @@ The stage entered the top's chain after it met setup, hold and every
 slew in sign-off's checks on R28's routed top (R30), and the partition's
 in R32. Input ports are timed there against sign-off's budget (a minimum
 input delay of 0 from the mean clock arrival) instead of the flow's
-25 ps port hold margin, and the nets on the block's ports keep their
+25 ps port hold margin. The stage reads the SDC again after each
+extraction that it reads, so that the register whose clock pin is the
+ports' reference (``at_mean_arrival``) is chosen on the extraction, as
+sign-off chooses it: chosen before it, the top's pin arrived about 5 ps
+later at FF in R41, and sign-off missed hold by 0.33 ps on a port path
+that the stage had read at +4.4 ps. The nets on the block's ports keep their
 wires, since a rerouted port net left an M6 pin unreached in R29
 (DRT-0206). ``repair_design`` judges slew without wire resistance, so it
 left 8 of the partition's 69 pins over 0.32 ns (R32); the stage then puts
@@ -708,7 +718,10 @@ of setup on its estimate and -12.9 ps once routed, and its first touch-up
 split four leaf clock nets for two pins at 60.4 ps, which left scan-in
 hold at -5.3 ps at FF once routed. A third round (``ECO_ROUND=3``, stage
 ``5_5_touchup``) therefore repeats the touch-up on the second's database,
-and the final stage reads its result.
+and the final stage reads its result. No round follows the third, so
+what it changes is not repaired after it is routed: in R41's second pass
+it split two leaf clock nets and added 20 hold buffers, and left hold at
+-2.9 ps at FF once routed.
 
 The ECO rounds keep every port net and the cells on it, since a rerouted
 port net left an M6 pin unreached in R29. The top's west port nets are

@@ -63,6 +63,10 @@ R39   serchio_hn     final (trial T1)  8      +48.6      0            +5.1    2 
 R39   serchio_hn     final (trial T2)  8      +35.5      0            +4.8    2          0      3,523        r39_top_port_nets_trials.rst
 R40   lock_partition final (GDS)      8      +7.5       0            +0.05   0          0      8,961        r40_make_signoff_port_nets.rst
 R40   serchio_hn     detailed route   8      +0.6       0            --      2          0      3,509        r40_make_signoff_port_nets.rst
+R41   lock_partition final (GDS)      8      +7.5       0            +0.05   0          0      8,961        r41_make_signoff_eco_repairs.rst
+R41   serchio_hn     final (GDS)      8      +19.9      0            -0.33   2          0      3,423        r41_make_signoff_eco_repairs.rst
+R41   lock_partition final (pass 2)   8      +3.9       0            -2.9    0          0      8,963        r41_make_signoff_eco_repairs.rst
+R41   serchio_hn     final (pass 2)   8      +17.3      0            +4.6    2          0      3,424        r41_make_signoff_eco_repairs.rst
 ===== ============== ================ ====== ========== ============ ======= ========== ====== ============ ======================================
 
 Area is the standard-cell area without macros, taps or fill. R08's
@@ -110,4 +114,6 @@ routing), its overflows from the global route stage and its DRC counts
 from sign-off's routing check; its areas are the global route stage's. R40's partition figures come from its whole sign-off run (setup at SS,
 hold at FF; area from the run's cell area), the top's from its global
 route stage (setup) and detailed route (markers); the top's ECO stage
-stopped.
+stopped. R41's come from both levels' whole sign-off runs of each pass (setup at SS,
+hold at FF); its overflows are the ECO's global route of the changed nets
+and its DRC counts sign-off's routing check.

@@ -10,39 +10,59 @@ links. It is written in SystemVerilog and implemented in ASAP7 at 850 MHz as
 a top level, `serchio_hn`, with four copies of the hardened partition
 `lock_partition`.
 
-The design is not signed off. In run R38, the rebuild of both levels after the RTL repairs of commit 8b3cce5, the partition's whole sign-off run ended in SIGNOFF PASS and the top's in SIGNOFF FAIL on three checks: electrical (11 west-edge port-net pins over the slew limit), clocks (port register skew 72.1 ps against 58.8 ps) and routing (one M6 spacing marker). Their causes are mended in the top's flow (commits 82beb27 and 4963719), and trial top T2 of run R39, built on R38's partition views, met all three in sign-off's electrical, clocks and routing checks; their rows have left `signoff/pending`. The clean `make signoff` of the repaired flow, run R40, did not finish. Its partition's first ECO touch-up round stopped three times on scan-enable pins without an access point. The ECO stage now routes every net again from its guides after a second such stop (commit f2ffaf8). In R40's fourth pass the partition's whole sign-off run then ended in SIGNOFF PASS (setup +7.5 ps, hold +0.05 ps), but the top's ECO stage stopped OpenROAD with signal 11 in its first threshold-voltage swap, so the top has no sign-off run on the current flow and the own checks did not run. The previous build, R37 on the RTL before 8b3cce5, had both levels in SIGNOFF PASS. The RTL was frozen at commit 7abdb24 and has changed once since, at 8b3cce5 (specification, section 13).
+The design is not signed off. Run R41 is `make signoff` from a clean checkout at commit 5876bab, which sets the global router up before the ECO's setup repair and so ends the top ECO's crash of R40. In it the partition's whole sign-off run ended in SIGNOFF PASS and the top's in SIGNOFF FAIL on slack alone: hold at FF missed by 0.33 ps on one input-port path (`req0_flit[61]` to `u_ingress0`'s capture register, 2 endpoints). The top's electrical, clocks and routing checks, which R38 failed, all passed (no pin over the slew limit, worst 0.2633 ns at SS; port register skew 18.7 ps at SS, 14.6 ps at TT, 12.1 ps at FF; no routing marker), and every own check passed. The miss came from the ECO timing the ports from a reference pin chosen before its extraction; commit 8b0cd22 reads the SDC again once the extraction is in. R41's second pass, at 8b0cd22 in the same clone, took the partition through its ECO again: its last touch-up round split two leaf clock nets and left hold at -2.9 ps at FF on its own extraction, and the partition's whole sign-off run ended in SIGNOFF FAIL on slack alone (hold -2.9 ps at FF on a window scan-in path, 2 endpoints). The top, run again on the new views, met every check of its own sign-off run (setup +17.3 ps at SS, hold +4.6 ps at FF, no slew miss, port register skew 18.3 ps at SS, no routing marker) and failed only levels, which needs the partition's PASS; flat timing showed the partition's hold miss. The RTL was frozen at commit 7abdb24 and has changed once since, at 8b3cce5 (specification, section 13).
 
 ### Where the figures come from
 
-**R40** (`runs/r40_make_signoff_port_nets.rst`) is `make signoff` in a
-fresh clone after the top's repairs (commits 82beb27 and 4963719), with an
-empty build folder. It did not finish. Its partition's stages up to
-placement gave R38's database again, but from the global route on its
-partition differs from R38's at 8 and at 12 threads alike (62,946 cells at
-global routing against 62,933), and each of its first three passes stopped
-in the partition's first ECO touch-up round, where the incremental
-detailed route met a flop's scan-enable pin without an access point
-(DRT-1231), one after another. Commit f2ffaf8 lets the ECO stage route
-every net again from its guides after a second such stop; on the failed
-round's database that took 11.8 minutes and ended with no marker.
-In its fourth pass (commit f2ffaf8, from the partition's ECO on) the
-first touch-up round routed the partition again from its guides with no
-marker, and the partition's whole sign-off run ended in **SIGNOFF PASS**,
-26 passed: setup +7.5 ps at SS, hold +0.05 ps at FF, no slew miss, port
-register skew 23.8 ps, IR drop 0.149%, no DRC or routing marker, LVS and
-equivalence met, 52,169 cells with buffers and ties aside. Its figures
-are in `runs/signoff.csv`, whose top rows are still R38's. The top's flow routed with no marker (setup +0.6 ps at global
-routing), and its ECO stage stopped OpenROAD with signal 11 in the setup
-repair's first threshold-voltage swap (in the global router's dirty-net
-callback). It stopped in the same place with the west port nets made
-signal nets again, and at the first sizing move with threshold-voltage
-swaps left out: any change of a cell's master stops the top's ECO session,
-and no earlier top ECO had changed one. Its cause is not analysed further.
-The commits after f2ffaf8 change records and documents, and one input of
-the top's floorplan stage (a557490: the same west port buffers, with
-their inner nets named after the buffer's pin), so the top's stages run
-again on the next `make signoff`; the partition's inputs are R40's. The top's final stage, the views, its sign-off run and the own
-checks did not run.
+**R41** (`runs/r41_make_signoff_eco_repairs.rst`) is `make signoff
+THREADS=12` in a fresh clone with an empty build folder, in two passes.
+
+- **First pass**, from a clean checkout at 5876bab (15:19 to 18:05). The
+  partition repeated R40's fourth pass exactly and ended in **SIGNOFF
+  PASS**, 26 passed: setup +7.5 ps at SS, hold +0.05 ps at FF, no slew
+  miss (worst 0.2858 ns), IR drop 0.149%, no DRC or routing marker, LVS
+  and equivalence met, 52,169 cells with buffers and ties aside. The
+  top's ECO stage ran through (one threshold-voltage swap among 25
+  new or changed cells; setup +19.9 ps at SS and hold +4.4 ps at FF on its own
+  extraction), and its whole sign-off run ended in **SIGNOFF FAIL**, 27
+  passed, slack failed: hold -0.33 ps at FF on `req0_flit[61]` to
+  `u_ingress0.capture_flit_q[61]` in both modes, setup +19.9 ps at SS.
+  Electrical (no pin over, worst 0.2633 ns), clocks (port register skew
+  18.7 ps at SS, 0 of 455 over), routing (no marker), IR drop (0.835%),
+  DRC, LVS, levels, equivalence, bench, coverage and mutants passed. The
+  own checks all passed: scan shift, xprop, flat timing in both modes at
+  three corners (func setup +7.6 ps at SS, hold +0.4 ps at FF), the clock
+  report (insertion 453.7 ps at SS, skew 79.1 ps, tap spread 2.2 ps) and
+  the target checks.
+- **Second pass**, at 8b0cd22 in the same clone (from 18:27), from both
+  levels' ECO stages on. The partition's first ECO round changed 1,210
+  cells (the first pass: 1,212); its first touch-up round stopped twice
+  on scan-enable pins without an access point and routed every net from
+  its guides, which left 10 register clock pins over 60 ps at TT (worst
+  65.5 ps) and hold -0.5 ps at FF; the second touch-up round split two
+  leaf clock nets, added 20 hold buffers and ended at hold -2.9 ps at FF
+  on its own extraction. The partition's whole sign-off run ended in
+  **SIGNOFF FAIL** on slack alone: hold -2.9 ps at FF in both modes on
+  `u_window/g_entry[5].g_slot[3].slot[4]` to `g_entry[3]`'s scan input
+  (2 endpoints). The top then ran again from its floorplan on the new
+  views; its ECO read the port hold paths below its margin on the SDC
+  read after the extraction and added 26 hold buffers, and its whole
+  sign-off run ended in **SIGNOFF FAIL** with 27 passed and only levels
+  failed (the partition's run had failed): setup +17.3 ps at SS, hold
+  +4.6 ps at FF, no pin over the slew limit (worst 0.2642 ns), port
+  register skew 18.3 ps at SS, no routing marker, IR drop 0.835%. Flat
+  timing missed hold at FF by 2.9 ps (the partition's path); scan shift,
+  xprop, the clock report and the target checks passed.
+  `runs/signoff.csv` holds this pass's figures.
+
+**R40** (`runs/r40_make_signoff_port_nets.rst`) was the first `make
+signoff` after the top's repairs of R39. Its first three passes stopped in
+the partition's first ECO touch-up round on scan-enable pins without an
+access point (DRT-1231); commit f2ffaf8 lets that round route every net
+from its guides after a second such stop. Its fourth pass gave the
+partition that R41's first pass repeated; the top's ECO stage stopped
+OpenROAD with signal 11 in the global router's dirty-net callback at its
+first change of a cell's master, which commit 5876bab mends.
 
 **R39** (`runs/r39_top_port_nets_trials.rst`) found the causes of R38's
 three top failures and tried the repairs on two trial tops built on R38's
@@ -156,15 +176,15 @@ The placed partition is in `doc/pictures/lock_partition_placed.png`.
 
 ![Routed partition: lock banks and pool along the north edge, units highlighted](doc/pictures/lock_partition_routed.png)
 
-The routed partition of run R38, after its ECO stage and two touch-up rounds (made by `make picture-partition-routed`):
+The routed partition of R41's first pass, after its ECO stage and two touch-up rounds (made as `make picture-partition-routed` makes it):
 the four lock banks and the waiter pool in one row along the north edge,
 the ports on the east edge, and the units in their highlight colours, with
 signal and clock wiring.
 
 ![Routed top level: partition copies as blocks, the arm's logic and route tables, west pins over the partitions](doc/pictures/serchio_hn_routed.png)
 
-The routed top level of trial top T2 of run R39 (made as
-`make picture-top-routed` makes it, from T2's final database): the four
+The routed top level of R41's first pass (made as
+`make picture-top-routed` makes it, from its final database): the four
 partition copies drawn as their abstracts, the route-table pairs at the
 ends of the arm, the top's logic in its middle, the clock trunk alone in
 the horizontal channel, and the west port nets' M6 wiring straight across
@@ -178,29 +198,29 @@ figure. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| fabric clock, setup | 1.176 ns, no negative slack after routing | partition +7.5 ps at SS (R40); top +29.5 ps at SS and flat +9.9 ps at SS on R38's layout (met) | R40 partition sign-off run; R38 top sign-off run and flat timing |
-| scan shift | 100 MHz | flat setup +3,432.0 ps at SS, hold +2.3 ps at FF (met); partition and top met in sign-off's shift mode | R38 flat timing and sign-off runs |
+| fabric clock, setup | 1.176 ns, no negative slack after routing | partition +7.5 ps at SS, top +19.9 ps at SS, flat +7.6 ps at SS (met) | R41 first pass: sign-off runs and flat timing |
+| scan shift | 100 MHz | flat setup +2,013.4 ps at SS, hold +0.4 ps at FF (met); partition met in sign-off's shift mode; the top's shift mode missed hold at FF by 0.33 ps on the port path that func missed | R41 first pass: flat timing and sign-off runs |
 | uncertainty | 35 ps setup, 10 ps hold | in every mode's SDC | early sign-off, bd70902 |
 | request and response budgets | 470 ps outside | constrained at the mean clock arrival (rst_n from the ideal edge) | early sign-off, bd70902 |
 | AHB-Lite budget | 647 ps outside | constrained at the mean clock arrival | early sign-off, bd70902 |
 | partition budgets | 50% of the period outside | 588 ps in the partition's configuration | early sign-off, bd70902 |
-| insertion delay | at most 595 ps | 476.1 ps at SS, 371.0 at TT, 309.7 at FF (met) | clock report R38 |
-| skew | at most 100 ps | 88.9 ps at SS, 81.2 at TT, 76.3 at FF (met) | clock report R38 |
-| tap spread | at most 20 ps | 1.5 ps at SS, 1.4 at TT, 1.4 at FF | clock report R38 |
-| port register skew (sign-off's clocks check) | at most 58.8 ps | partition met (R38); top 21.0 ps at SS, 16.4 ps at TT, 13.6 ps at FF on trial top T2 (met; R38's top: 72.1 ps at SS) | R38 partition sign-off run; R39 T2 clocks check |
-| hold | met at FF | partition +0.05 ps at FF (met in both modes at every corner, R40); top +4.7 ps at FF and flat +2.3 ps at FF on R38's layout (met) | R40 partition sign-off run; R38 top sign-off run and flat timing |
-| slew | 0.32 ns at SS | partition met (R38); top no pin over on trial top T2, worst 0.28 ns at SS (met; R38's top: 11 pins over, worst 0.3723 ns) | R38 partition sign-off run; R39 T2 electrical check |
-| hold buffers | under 10% of cell area | 3.47% of the partition's cell area (4,265 buffers), 2.06% of the top's (1,006) | make check-targets, R38 |
-| SLVT share | at most 28% of cells | 18.28% of the partition's cells, 21.10% of the top's | make check-targets, R38 |
-| partition utilization | 52% | 52.48% of the core on the final database (met) | make check-targets, R38 |
-| plain channels | at most 12 um | 11.88 um horizontal channel; the four route-table SRAMs clear of the partitions' port band | make check-targets, R38 |
-| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.149% with ideal supplies at its M5 pins (R40); top 0.836% (VSS) over its M9 pins (R38) | R40 partition and R38 top sign-off runs |
+| insertion delay | at most 595 ps | 453.7 ps at SS, 355.7 at TT, 301.8 at FF (met) | clock report, R41 first pass |
+| skew | at most 100 ps | 79.1 ps at SS, 78.7 at TT, 81.2 at FF (met) | clock report, R41 first pass |
+| tap spread | at most 20 ps | 2.2 ps at SS, 2.2 at TT, 2.1 at FF | clock report, R41 first pass |
+| port register skew (sign-off's clocks check) | at most 58.8 ps | partition 23.8 ps at SS; top 18.7 ps at SS, 14.6 ps at TT, 12.1 ps at FF, 0 of 455 port registers over (met; R38's top: 72.1 ps at SS) | R41 first pass sign-off runs |
+| hold | met at FF | partition +0.05 ps at FF (met, R41 first pass; -2.9 ps at FF in the second pass, missed); top -0.33 ps at FF on one input-port path (missed, R41 first pass); flat +0.4 ps at FF | R41 sign-off runs and flat timing |
+| slew | 0.32 ns at SS | partition worst 0.2858 ns; top worst 0.2633 ns, no pin over at any corner (met; R38's top: 11 pins over, worst 0.3723 ns) | R41 first pass sign-off runs |
+| hold buffers | under 10% of cell area | 3.49% of the partition's cell area (4,287 buffers), 1.10% of the top's (516) | make check-targets, R41 first pass |
+| SLVT share | at most 28% of cells | 18.25% of the partition's cells, 21.93% of the top's | make check-targets, R41 first pass |
+| partition utilization | 52% | 52.48% of the core on the final database (met) | make check-targets, R41 first pass |
+| plain channels | at most 12 um | 11.88 um horizontal channel; the four route-table SRAMs clear of the partitions' port band | make check-targets, R41 first pass |
+| static IR drop | 3% per rail (2.5% top, 0.5% partition) | partition 0.149% with ideal supplies at its M5 pins; top 0.835% (VSS) over its M9 pins | R41 first pass sign-off runs |
 | two requests per cycle, different banks | 2.0 | 2.000 (bank_spread_rate) | bench workload, 2285f87 |
 | two requests per cycle, one hot word | 2.0 | 2.000 (hot_word_rate) | bench workload, 2285f87 |
 | two requests per cycle once every READ_ACQUIRE to a held word is answered RETRY | 2.0 | 2.000 (retry_accept_rate; 1.333 before 8b3cce5) | bench retry_rate, 2285f87 |
 | uncontended acquire latency | at most 12 cycles | 11 | bench workload, 2285f87 |
 | rates at WINDOW_DEPTH 16 and 24 | 2.0 | 2.000 and 2.000 at both; retry_accept_rate 2.000 at 24 | make bench-depths, 2285f87 |
-| size | about 106,000 cells, 24 SRAMs | 278,700 placed cells (4 x 63,469 + 24,824, taps and fill aside), 24 SRAMs; sign-off's count over both levels 229,038 cells with buffers and ties aside (partition 52,169) | R38 whole sign-off runs and make check-targets |
+| size | about 106,000 cells, 24 SRAMs | 277,476 placed cells (4 x 63,487 + 23,528, taps and fill aside), 24 SRAMs; sign-off's count over both levels 229,038 cells with buffers and ties aside (partition 52,169) | R41 first pass sign-off runs and make check-targets |
 | die | square, from 52% partition utilization | 314.82 x 314.82 um (99,112 um2), partitions 133.056 x 151.200 um, with the repair allowance (319.14 um on the RTL before 8b3cce5, R25 to R37) | specification, section 7; R38 |
 
 ## Status
@@ -219,20 +239,21 @@ Closed:
 - The memory row's wall found and answered in the flow (R12): memory clock gates beside their pins, and repair at global routing on the router's parasitics, which took the partition from -259.6 ps to 0.0 ps there (R14) where R10's placement estimates had read -6.6 ps.
 - Top pins clear of the M6 straps (0 of 362 west pins within spacing of a strap, against 52 in R11's floorplan), the H-tree at triple width, port buffers and tie fanout repair; the top trial routed with no marker (R13).
 - Shift mode: the 232 endpoints per partition copy that flat timing reports unconstrained are the walk registers' D pins, fed only by the pool, whose clock test mode holds off; with `scan_en` at 1 they capture `SI`, which is timed (`doc/implementation.rst`, section 9); flat timing counts them as known only when they are its whole list (failure case `flat_shift_unclocked`).
-- The partition meets setup, hold and every slew limit in its whole sign-off run with the ECO stage and its two touch-up rounds in the chain, and every other check of its run passes (R38, and on the current flow R40, SIGNOFF PASS). Flat timing of both levels meets setup and hold in both modes at all three corners, and every own check passes (R38).
+- The partition meets setup, hold and every slew limit in its whole sign-off run with the ECO stage and its two touch-up rounds in the chain, and every other check of its run passes (R38, R40, and R41's first pass from a clean checkout, SIGNOFF PASS; R41's second pass missed hold, see Open). Flat timing of both levels meets setup and hold in both modes at all three corners, and every own check passes (R41's first pass).
+- The top's electrical, clocks and routing checks, which R38's top failed, pass in a whole `make signoff` from a clean checkout (R41's first pass): no pin over the slew limit at any corner (worst 0.2633 ns at SS), port register skew 18.7 ps at SS, 14.6 ps at TT and 12.1 ps at FF against 58.8 ps, no routing marker. The causes (port buffers and capture registers in the clock channel, west port nets routed round through it, the H-tree's double spacing of 0.064 um under the LEF's 0.072 um beside a wide wire) are mended in the top's flow (R39).
+- The top's ECO stage runs through (R41): before its setup repair on a routed database it sets the global router up, without which OpenROAD stopped with signal 11 in the router's dirty-net callback at the first change of a cell's master (R40).
 - On the RTL before 8b3cce5, `make signoff` ended with both levels in SIGNOFF PASS and every own check passing (R37).
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- The rtl check of the partition rests 1,683 of 27,007 compare points on 20,000 random cycles instead of a proof (8 window slot bits listed under `[[retimed]]`).
+- The rtl check of the partition rests 1,666 of 27,007 compare points on 20,000 random cycles (R41's first pass) instead of a proof (8 window slot bits listed under `[[retimed]]`).
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
 - Mutants: the top's mutants check catches 26 of 30 and the partition's 30 of 30 and 18 of 20 (phases (e) to (g) of walk_hazards were written for three partition survivors). The six left are written up in the verification notes, section 7: three that no input reaches (a statistics counter's bit 30, the partition initialiser's done flag at the top, a ready-entry clock gate enable) and three that change only the timing of walk steps, on which the interface specification sets no bound (two window acquire counters and the pool read pointer).
-- R38's top failed sign-off's electrical, clocks and routing checks. The causes were port buffers and capture registers in the clock channel, west port nets routed round through it, and the H-tree's double spacing (0.064 um) under the LEF's 0.072 um beside a wide wire (R39). The flow now fixes the west port buffers at the arm's west edge in the floorplan, routes the west port nets on M6 and M7, moves the south port buffers beside their pins and gives the H-tree triple spacing; trial top T2 met all three checks (R39), and their rows have left `signoff/pending`. A clean `make signoff` of the current flow has not finished (R40, section "Where the figures come from"), so the current flow's figures at both levels rest on R39's trial tops and R40's partial passes; the partition's R38 sign-off figures are of R38's layout.
-- The ECO's incremental detailed route met scan-enable pins without an access point one after another in R40's partition (DRT-1231), though pin access alone found a point for each; the stage then routes every net from its guides (f2ffaf8), which cost 12.8 minutes in R40. Why the incremental route loses those access points is not known.
-- R40's partition meets hold at FF by +0.05 ps only (R38: +2.3 ps); flat timing has not run on it.
-- R40's top ECO stage stopped OpenROAD with signal 11 in the global router's dirty-net callback at the setup repair's first change of a cell's master (a threshold-voltage swap, or a size-up with swaps left out), on setup of +1.6 ps at SS before repair against its 15 ps margin; the top's figures of the current flow therefore come from R39's trial top T2 alone. This is the next work, then `make signoff` again from a clean checkout.
+- The top's hold at FF: in R41's first pass its sign-off missed hold by 0.33 ps on `req0_flit[61]` to `u_ingress0.capture_flit_q[61]` (2 endpoints), which the ECO had read at +4.4 ps: it timed the ports from a reference pin chosen before its extraction, about 5 ps later at FF than sign-off's. Commit 8b0cd22 reads the SDC again once the extraction is in. In R41's second pass, at 8b0cd22, the top's ECO added 26 hold buffers and its sign-off run met hold at FF by +4.6 ps, with only levels failed.
+- The partition's hold at FF in R41's second pass: the first touch-up round's route of every net from its guides (after two DRT-1231 stops) left 10 register clock pins over 60 ps at TT, and the second and last touch-up round split two leaf clock nets and added 20 hold buffers on its estimates, which ended at -2.9 ps at FF once routed; sign-off missed hold by 2.9 ps on a window scan-in path. No round follows the last one, so a change that it makes to the clock tree is never checked by a repair after it. R41's first pass met hold with no margin (+0.05 ps).
+- The ECO's incremental detailed route met scan-enable pins without an access point one after another in the partition's first touch-up round in R40 and in both passes of R41 (DRT-1231), though pin access alone found a point for each; the stage then routes every net from its guides (f2ffaf8), which cost 12.8 minutes in R40. Why the incremental route loses those access points is not known.
 - The retired trial ECO stage for the port nets stays in `flow/retired/port_slew.tcl`, outside the build and CI; it runs at commit d0c4daf (`make ports-top`), where its one trial on R38's top left 724 markers after its first route pass.
-- Size: the partition has 52,169 cells with buffers and ties aside and 63,469 placed (R38), 2.3 and 2.8 times its planned 23,000, at the smallest accepted window depth, and the die is 314.82 um (R38) instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
+- Size: the partition has 52,169 cells with buffers and ties aside and 63,487 placed (R41's first pass), 2.3 and 2.8 times its planned 23,000, at the smallest accepted window depth, and the die is 314.82 um instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
 - The touch-up rounds number their clock-split buffers after the first round's in `flow/lib/eco.tcl`, where `clock_split_drivers` in `flow/lib/eco_clock.tcl` should skip taken names itself; that file is an input of the partition's clock tree stage, so the move waits for the next change to that stage.
 - The wake walk runs at one step per about 5 cycles on one word, not one per cycle as the plan had it, so the accepted rate is 1.66 per cycle during a 110-waiter walk (2.0 after it).
 
