@@ -250,7 +250,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 - The top's structure and crossings checks pass with two constant response bits, seven unread AHB-Lite inputs and the reset bypass in shift mode listed with their reasons.
 - Mutants: the top's mutants check catches 26 of 30 and the partition's 30 of 30 and 18 of 20 (phases (e) to (g) of walk_hazards were written for three partition survivors). The six left are written up in the verification notes, section 7: three that no input reaches (a statistics counter's bit 30, the partition initialiser's done flag at the top, a ready-entry clock gate enable) and three that change only the timing of walk steps, on which the interface specification sets no bound (two window acquire counters and the pool read pointer).
 - The top's hold at FF: in R41's first pass its sign-off missed hold by 0.33 ps on `req0_flit[61]` to `u_ingress0.capture_flit_q[61]` (2 endpoints), which the ECO had read at +4.4 ps: it timed the ports from a reference pin chosen before its extraction, about 5 ps later at FF than sign-off's. Commit 8b0cd22 reads the SDC again once the extraction is in. In R41's second pass, at 8b0cd22, the top's ECO added 26 hold buffers and its sign-off run met hold at FF by +4.6 ps, with only levels failed.
-- The partition's hold at FF in R41's second pass: the first touch-up round's route of every net from its guides (after two DRT-1231 stops) left 10 register clock pins over 60 ps at TT, and the second and last touch-up round split two leaf clock nets and added 20 hold buffers on its estimates, which ended at -2.9 ps at FF once routed; sign-off missed hold by 2.9 ps on a window scan-in path. No round follows the last one, so a change that it makes to the clock tree is never checked by a repair after it. R41's first pass met hold with no margin (+0.05 ps).
+- The partition's hold at FF in R41's second pass: the first touch-up round's route of every net from its guides (after two DRT-1231 stops) left 10 register clock pins over 60 ps at TT, and the second and last touch-up round split two leaf clock nets and added 20 hold buffers on its estimates, which ended at -2.9 ps at FF once routed; sign-off missed hold by 2.9 ps on a window scan-in path. No round follows the last one, so a change that it makes to the clock tree is never checked by a repair after it. R41's first pass met hold with no margin (+0.05 ps). Making the chain end with a round that changes nothing, or that repairs what the last round changed, is the next work, then `make signoff` again from a clean checkout.
 - The ECO's incremental detailed route met scan-enable pins without an access point one after another in the partition's first touch-up round in R40 and in both passes of R41 (DRT-1231), though pin access alone found a point for each; the stage then routes every net from its guides (f2ffaf8), which cost 12.8 minutes in R40. Why the incremental route loses those access points is not known.
 - The retired trial ECO stage for the port nets stays in `flow/retired/port_slew.tcl`, outside the build and CI; it runs at commit d0c4daf (`make ports-top`), where its one trial on R38's top left 724 markers after its first route pass.
 - Size: the partition has 52,169 cells with buffers and ties aside and 63,487 placed (R41's first pass), 2.3 and 2.8 times its planned 23,000, at the smallest accepted window depth, and the die is 314.82 um instead of the planned 228 um. The locked cell limits (46,000 and 28,000) are twice the specification's estimates.
