@@ -155,7 +155,8 @@ Its views changed, so the top ran again from its floorplan.
 The top's stages up to the detailed route ran on the new views (23,525
 cells and setup +0.6 ps at global routing, no marker after the detailed
 route). Its ECO stage, with the SDC read again after its
-extraction, read port hold below its 5 ps margin and made one
+extraction, read setup -0.8 ps at SS and hold -3.0 ps at FF before
+repair (the first pass: +1.6 and +3.2 ps) and made one
 threshold-voltage swap and 26 hold buffers (53 new or changed cells); on its own extraction
 afterwards setup +17.3 ps at SS and hold +4.6 ps at FF. Both touch-up
 rounds found nothing to mend.

@@ -45,8 +45,9 @@ THREADS=12` in a fresh clone with an empty build folder, in two passes.
   **SIGNOFF FAIL** on slack alone: hold -2.9 ps at FF in both modes on
   `u_window/g_entry[5].g_slot[3].slot[4]` to `g_entry[3]`'s scan input
   (2 endpoints). The top then ran again from its floorplan on the new
-  views; its ECO read the port hold paths below its margin on the SDC
-  read after the extraction and added 26 hold buffers, and its whole
+  views; its ECO, on the SDC read after the extraction, read hold at
+  -3.0 ps at FF before repair (the first pass: +3.2 ps) and added 26 hold
+  buffers, and its whole
   sign-off run ended in **SIGNOFF FAIL** with 27 passed and only levels
   failed (the partition's run had failed): setup +17.3 ps at SS, hold
   +4.6 ps at FF, no pin over the slew limit (worst 0.2642 ns), port
